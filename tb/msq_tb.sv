@@ -1009,8 +1009,8 @@ endtask
 // MAIN
 initial begin
   logic [31:0] seed;
-  rst_n = 1'b0;
-  ring_rst_n = 1'b0;
+  rst_n = 1'b1;
+  ring_rst_n = 1'b1;
   ring_in = 1'b0;
   ring_shift = 1'b0;
   ring_update = 1'b0;
@@ -1052,6 +1052,13 @@ initial begin
   for (int k = 0; k < 4; k++) begin
     result_valid[k] = 2'b00;
   end
+
+  // Both resets start high and fall 100 ps later, before the first edge of
+  // either clock. A random start may already hold them low, and only a real
+  // falling edge fires the asynchronous clear of the reset synchronizers.
+  #0.1ns;
+  rst_n = 1'b0;
+  ring_rst_n = 1'b0;
 
   // run options
   if (!$value$plusargs("test=%s", test)) begin
@@ -1143,7 +1150,7 @@ initial begin
 
   // ring reset over two ring_clk edges first, then the ring is set up for
   // segment 0 while the core stays in reset
-  #22.9ns;
+  #22.8ns;
   ring_rst_n = 1'b1;
   ring_cycles(4);
   if (seg_config(0) != RING_DEFAULT) begin
