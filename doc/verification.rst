@@ -468,3 +468,52 @@ Where the specification is open
   output holds.
 - ``scan_out`` is zero only in the RTL. On a netlist with stitched chains it
   carries the chains, so the scan check holds for the RTL alone.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` runs ``scripts/xcheck.sh``, which simulates the bench
+``tb/msq_xcheck_tb.sv`` in Icarus Verilog 13 (``iverilog -g2012``) on the
+RTL files listed in ``designs/msq.json`` and the macro model, as written.
+Every input of ``msq`` starts unknown, and data stays unknown whenever it
+is not valid. From the third cycle of the power-on reset the bench samples
+at every falling edge of ``clk``:
+
+- ``ins_ready``, ``ld_ready``, ``st_valid`` and ``arr_rd_valid``
+- the tag, accumulator row and operands of a valid array slot, and the data
+  of a valid store beat
+- ``ring_out``, once the ring reset has acted
+
+An unknown bit in any of them fails the run, and so does a ready or valid
+that is not low in reset. The traffic is a repeated round of ZERO, two
+VLOADs, a MOPA, a TSTORE and a VSTORE, while the configuration ring is
+written, captured and shifted out. The run also fails if the rounds do not
+finish.
+
+An ``if`` or ``case`` on an unknown select takes one branch in RTL
+simulation, so an unknown that reaches only such a select does not show at
+the outputs. The check therefore runs the bench a second time on a Yosys
+conversion of the same files (``read_slang``, ``proc`` and the mux mapping
+passes), in which every branch is a ``?:`` mux that passes an unknown
+select on, and both runs must pass. The script also accepts a netlist with
+its cell models (``scripts/xcheck.sh NETLIST.v CELLS.v``). Icarus warns that constant part selects in
+``always_comb`` blocks are not fully supported. It makes those blocks
+sensitive to the whole vector, which changes how often they are evaluated
+but not their values.
+
+``make xcheck-selftest`` runs the check on the RTL, which must pass, and on
+a copy with ``tests/cases/xcheck/dec_valid_reset.patch`` applied, which
+removes the reset of the decoder's valid register and must fail with an
+unknown output. A compile error or a run without a verdict fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - RTL as written, and as muxes
+     - XCHECK PASS in both, 1,058 cycles, 27 rounds, 432 rows out and back,
+       459 store beats
+   * - RTL as written with the patch
+     - XCHECK FAIL, ``ins_ready`` and ``ld_ready`` unknown from cycle 51

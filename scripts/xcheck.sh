@@ -19,37 +19,6 @@ need() {
   done
 }
 
-# RTL TO PLAIN VERILOG
-# Icarus cannot elaborate the RTL's arrays of packed structs, so the RTL is
-# read by slang and written back as plain Verilog after proc only. Branches
-# become ?: muxes, which propagate an unknown select instead of taking the
-# else branch as an if would.
-convert_rtl() {
-  local tree=$1 dir=$2
-  need yosys python3
-  mkdir -p "$dir"
-  local files
-  files=$(cd "$tree" && python3 -c '
-import json, os, sys
-design = json.load(open("designs/msq.json"))
-for name in design["files"]:
-    if not os.path.isfile(name):
-        sys.exit("missing RTL file " + name)
-    print(os.path.abspath(name))
-') || fail "cannot read the file list of designs/msq.json"
-  cat >"$dir/convert.ys" <<EOF
-read_slang $tree/$macro $(echo $files) --top msq --keep-hierarchy --blackboxed-module fakeregfile_64x64
-hierarchy -top msq
-proc
-bwmuxmap
-bmuxmap
-demuxmap
-write_verilog -noattr $dir/msq_rtl.v
-EOF
-  yosys -q -l "$dir/convert.log" "$dir/convert.ys" >/dev/null 2>&1 \
-    || fail "yosys could not convert the RTL, see $dir/convert.log"
-}
-
 # SIMULATION
 # Prints the bench's verdict and returns 0 on XCHECK PASS, 1 on the bench's
 # own XCHECK FAIL, 2 when it could not run.
@@ -78,11 +47,61 @@ simulate() {
   return 2
 }
 
+# RTL
+# Icarus reads the RTL files as written, where an if or case on an unknown
+# select takes one branch. A second run simulates a Yosys conversion of the
+# same files in which every branch is a ?: mux, so that an unknown select
+# reaches the outputs too. Both runs must pass.
+rtl_files() {
+  local tree=$1
+  (cd "$tree" && python3 -c '
+import json, os, sys
+design = json.load(open("designs/msq.json"))
+for name in design["files"]:
+    if not os.path.isfile(name):
+        sys.exit("missing RTL file " + name)
+    print(os.path.abspath(name))
+')
+}
+
+convert_rtl() {
+  local tree=$1 dir=$2
+  shift 2
+  need yosys
+  cat >"$dir/convert.ys" <<EOF
+read_slang $tree/$macro $* --top msq --keep-hierarchy --blackboxed-module fakeregfile_64x64
+hierarchy -top msq
+proc
+bwmuxmap
+bmuxmap
+demuxmap
+write_verilog -noattr $dir/msq_rtl.v
+EOF
+  TMPDIR=/tmp yosys -q -l "$dir/convert.log" "$dir/convert.ys" >/dev/null 2>&1
+}
+
 check_rtl() {
   local tree=$1 dir=$2
+  need python3
   rm -rf "$dir"
-  convert_rtl "$tree" "$dir"
-  simulate "$dir" "$dir/msq_rtl.v"
+  mkdir -p "$dir/written" "$dir/muxes"
+  local files sources status
+  files=$(rtl_files "$tree") || fail "cannot read the file list of designs/msq.json"
+  mapfile -t sources <<<"$files"
+
+  echo "xcheck: RTL as written"
+  simulate "$dir/written" "$tree/$macro" "${sources[@]}"
+  status=$?
+
+  echo "xcheck: RTL with branches as muxes"
+  if ! convert_rtl "$tree" "$dir/muxes" "${sources[@]}"; then
+    echo "xcheck: yosys could not convert the RTL, see $dir/muxes/convert.log"
+    return 2
+  fi
+  simulate "$dir/muxes" "$dir/muxes/msq_rtl.v"
+  local muxes=$?
+  [ $muxes -gt $status ] && status=$muxes
+  return $status
 }
 
 # SELF-TEST
@@ -103,7 +122,7 @@ selftest() {
   check_rtl "$tree" "$out/faulty/sim"
   local status=$?
   [ $status -eq 1 ] || fail "the faulty copy was not caught (status $status)"
-  grep -q "is unknown" "$out/faulty/sim/sim.log" || fail "the faulty copy failed without an unknown output"
+  grep -q "is unknown" "$out/faulty/sim/written/sim.log" || fail "the faulty copy failed without an unknown output"
   echo "xcheck: PASS: self-test, the clean RTL passes and the lost reset is caught"
   exit 0
 }
