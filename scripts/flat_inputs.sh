@@ -14,7 +14,6 @@ fail() {
 
 # LIBRARIES
 # The platform's lists for the corner, with the flows' Vt flavours, and the register file's typical-only view.
-# Files with clock gates are read from a copy (see icg_liberty.awk).
 corner_libraries() {
   local list
   case $1 in
@@ -30,21 +29,7 @@ libraries: ; @echo \$(${list}_NLDM_LIB_FILES)
 EOF
   ) || fail "cannot read the platform's Liberty lists"
   [ -n "$libraries" ] || fail "the platform names no Liberty files for $1"
-  MSQ_LIBS=""
-  local library copy
-  for library in $libraries $macro_lib; do
-    if zgrep -q 'cell *(ICG' "$library"; then
-      copy=$work/liberty/$(basename "$library" .gz)
-      if [ ! -s "$copy" ] || [ "$library" -nt "$copy" ]; then
-        mkdir -p "$work/liberty"
-        zcat -f "$library" | awk -f "$root/scripts/icg_liberty.awk" > "$copy.part" || fail "cannot copy $library"
-        mv "$copy.part" "$copy"
-      fi
-      library=$copy
-    fi
-    MSQ_LIBS="$MSQ_LIBS $library"
-  done
-  export MSQ_LIBS
+  export MSQ_LIBS="$libraries $macro_lib"
 }
 
 # LEVELS

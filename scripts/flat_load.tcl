@@ -82,6 +82,18 @@ if {![file readable $::env(MSQ_SDC)]} {
   flat_fail "no constraints $::env(MSQ_SDC)"
 }
 set ::clock_tree_built [expr {$::env(MSQ_CLOCKS) eq "propagated"}]
+
+# CLOCK GATES IN SHIFT MODE
+# The gates' SE pins are left unknown, and scan_en's case analysis still reaches every scan flop. With SE at 1 the
+# kit's fall-only arc under "(ENA) + (!ENA * SE)" holds, OpenSTA then drops the gate's unconditional arc, and the
+# gated registers get no rising edge. This comes before the constraints, which measure the mean clock arrival.
+if {$::env(MSQ_MODE) eq "shift"} {
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+  }
+}
+
 source $::env(MSQ_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
