@@ -149,6 +149,13 @@ Scan chains 0 to 31 are the banks' (bank b, chain k on bit 4b+k), chains 32
 to 35 are the top's own core-clock chains, and chain 36 is the ring chain.
 Scan is inserted after synthesis, so in the RTL the scan outputs are tied low.
 
+Pin edges and layers are listed in the integration notes (Outline and
+edges). ``rst_n`` is on M7 at the south edge, within the channel between bank
+columns 1 and 2 (between ``u_bank5`` and ``u_bank6``), and not on the west
+edge with the instruction port. The store pins take the south edge over the
+bank columns, so the pins that serve no column (the ring, the scan chains and
+both resets) stand in one group centred on that channel.
+
 Instructions
 ------------
 

@@ -529,8 +529,8 @@ Port budgets
      - 4 ns each way on ``ring_clk``
      -
    * - ``scan_*``
-     - 4 ns each way on ``clk`` in ``shift``
-     -
+     - 4 ns each way in ``shift``
+     - on ``clk`` for chains 0 to 35, on ``ring_clk`` for chain 36
 
 Bank port budgets
 ^^^^^^^^^^^^^^^^^

@@ -1,8 +1,8 @@
 # FLOORPLAN TARGETS OF THE TOP
 # Holds a floorplanned or placed top to its floorplan: outline, bank rows and
-# orientations, channels and spine, pin edges, layers and columns, routing
-# layers and the front-end fence. Prints one line a rule and exits non-zero
-# on any failure.
+# orientations, channels and spine, pin edges, layers and columns, the core
+# reset pin, routing layers and the front-end fence. Prints one line a rule
+# and exits non-zero on any failure.
 source $::env(MSQ_FLOW)/fenced_instances.tcl
 read_db $::env(MSQ_ODB)
 set block [ord::get_db_block]
@@ -254,6 +254,29 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides $faults_side
 verdict pin_layers $faults_layer
 verdict pin_columns $faults_column
+
+# CORE RESET PIN
+# rst_n on M7 at the south edge, its whole shape between columns 1 and 2.
+# The ring and scan group around it may spill past the channel, rst_n may not.
+set faults {}
+set box [lindex [pin_box rst_n] 0]
+if {$box eq ""} {
+  lappend faults "rst_n unplaced"
+} else {
+  if {[edge_of $box] ne "south"} {
+    lappend faults "rst_n on [edge_of $box]"
+  }
+  if {[[$box getTechLayer] getName] ne "M7"} {
+    lappend faults "rst_n on [[$box getTechLayer] getName]"
+  }
+  if {!$banks_found} {
+    lappend faults "banks not found"
+  } elseif {[$box xMin] < $centre_lo || [$box xMax] > $centre_hi} {
+    lappend faults [format "rst_n at x %.3f to %.3f, channel %.3f to %.3f" \
+      [microns [$box xMin]] [microns [$box xMax]] [microns $centre_lo] [microns $centre_hi]]
+  }
+}
+verdict reset_pin $faults
 
 # ROUTING LAYERS
 # Signals on M2 to M7 in the flow, supply straps on M7 to M9, and each

@@ -187,7 +187,7 @@ set names {ring_clk ring_rst_n ring_in ring_shift ring_update ring_capture ring_
 for {set chain 0} {$chain < 37} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-spread $names M7 [free_tracks M7 $centre_lo $centre_hi south $reach] south
+spread $names M7 [free_tracks M7 $channel_left $channel_right south $reach] south
 
 # WEST EDGE: INSTRUCTIONS AND LOADS
 # Elements for the north banks (4c and 4c+1) sit in the upper half of the

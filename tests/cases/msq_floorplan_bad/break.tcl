@@ -49,6 +49,13 @@ set place [list [$box xMin] [$box yMin] [expr {[$box xMin] + 24}] [$box yMax]]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin [$tech findLayer M5] {*}$place
 
+# The core reset a micron west of the centre channel, still within the span of its group
+lassign [pin_shape rst_n] bpin box
+set layer [$box getTechLayer]
+set place [list [expr {$channel - 1 * $um - [$box getDX]}] [$box yMin] [expr {$channel - 1 * $um}] [$box yMax]]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer {*}$place
+
 # Lane 0 of slot 0 swapped with a lane of column 1
 foreach bit {0 200} {
   lassign [pin_shape "arr_rd_acc\[$bit\]"] lane_pin($bit) box
