@@ -19,12 +19,16 @@ BANK_FLOW    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/msq_bank/config.mk WORK_HOME=$(BANK_WORK) \
                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)' MSQ_SCAN_EN_FREE=1 $(BANK_FLOW_ARGS)
 
-# ORFS restarts from the first stage whose inputs changed, but it does not know our hooks. A stage older than one
-# of its hooks is removed, so that the run restarts there.
-define bank_stale
-	@if [ -f $(BANK_RESULTS)/$(1).odb ] && [ -n "$$(find $(2) -newer $(BANK_RESULTS)/$(1).odb)" ]; then \
-	  echo "$(1) runs again: its hooks changed"; rm -f $(BANK_RESULTS)/$(1).odb; fi
+# ORFS restarts from the first stage whose inputs changed, but it does not know our hooks. Each stage keeps the
+# checksum of its hooks beside its database, and a stage whose hooks' content changed is removed, so that the run
+# restarts there. A database without a checksum is taken as current.
+define stage_stale
+	@sum=$$(cat $(3) | sha256sum | cut -c1-64); \
+	if [ -f $(1)/$(2).odb ] && [ -f $(1)/$(2).hooks ] && [ "$$(cat $(1)/$(2).hooks)" != "$$sum" ]; then \
+	  echo "$(2) runs again: its hooks changed"; rm -f $(1)/$(2).odb; fi; \
+	mkdir -p $(1) && echo $$sum > $(1)/$(2).hooks
 endef
+bank_stale = $(call stage_stale,$(BANK_RESULTS),$(1),$(2))
 
 .PHONY: bank-stale
 bank-stale:
@@ -182,3 +186,30 @@ flat-selftest:
 	$(FLAT_ENV) scripts/flat_timing.sh --selftest
 	$(FLAT_ENV) scripts/clock_insertion.sh --selftest
 	$(PYTHON_EXE) scripts/vt_share.py --selftest
+
+# SIGN-OFF
+# Both levels from the RTL to GDS and views, then the sign-off command at each level and the project's own checks.
+# A failed build stops the run. Every check runs, and the target passes only on SIGNOFF PASS at both levels with
+# every own check passing.
+SIGNOFF_ARGS ?=
+SIGNOFF_OWN   = xcheck bank-scan-flush top-scan-flush bank-check top-check flat-checks
+.PHONY: signoff signoff-bank signoff-top top-scan-flush
+signoff-bank:
+	$(SIGNOFF) run signoff/msq_bank.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee build/signoff/msq_bank.log
+	tail -n 1 build/signoff/msq_bank.log | grep -qx 'SIGNOFF PASS'
+signoff-top:
+	$(SIGNOFF) run signoff/msq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee build/signoff/msq.log
+	tail -n 1 build/signoff/msq.log | grep -qx 'SIGNOFF PASS'
+top-scan-flush:
+	python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb --top msq --chains 37 \
+	  --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) bank-views
+	$(MAKE) top-final
+	@failed=""; \
+	for step in signoff-bank signoff-top $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$step MSQ_STAGE=6_final TOP_STAGE=6_final || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at both levels and every own check passed"

@@ -17,6 +17,14 @@ export BANK_LIB_FAST ?= $(BANK_RESULTS)/msq_bank_fast.lib
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
 
+# CORNERS
+# Repair sees the slow and the fast corner at once, each with the bank's own view.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(BANK_LIB_TYP)
+export LAYER_PARASITICS_FILE = $(MSQ_ROOT)/flow/common/wire_rc.tcl
+
 # SYNTHESIS
 # The bank's own modules stay out, since the top sees msq_bank by its
 # Liberty view, and the clock gate is replaced by its cell-based twin.
@@ -51,6 +59,7 @@ export DIE_AREA := $(shell echo $(BANK_SIZE) $(MSQ_CHANNEL_MAX) $(MSQ_COLUMN_GRI
 export CORE_AREA := $(shell echo $(DIE_AREA) | awk 'NF == 4 {printf "0 0.27 %.3f %.3f", $$3, $$4 - 0.27}')
 
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(MSQ_FLOW)/fastroute.tcl
 
@@ -89,3 +98,23 @@ export MSQ_SCAN_EN_FREE = 1
 # The stock metrics report times every stage again and adds minutes a stage.
 export SKIP_REPORT_METRICS = 1
 
+
+# CLOCK TREE
+# The tree builder balances the banks' clock pins against the top's flops
+# with the insertion delay that the bank's view gives. The trunk from the
+# pin gets its buffer in the centre channel after the tree is built, and
+# the port budgets count from the mean arrival from then on.
+export MSQ_FLOW_SDC           = $(MSQ_ROOT)/constraints/msq_func.sdc
+export POST_CTS_TCL           = $(MSQ_FLOW)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL   = $(MSQ_FLOW)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS      = -use_cugr -allow_congestion -verbose
+# Repair at global route reroutes incrementally, which is not tried with
+# CUGR here. Timing is repaired after the tree and in the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1

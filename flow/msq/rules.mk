@@ -12,17 +12,39 @@ TOP_FLOW    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/msq/config.mk WORK_HOME=$(TOP_WORK) \
               NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)' BANK_RESULTS=$(TOP_BANK_VIEWS) $(TOP_FLOW_ARGS)
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-repair top-clean
+top_stale = $(call stage_stale,$(TOP_RESULTS),$(1),$(2))
+
+.PHONY: top-stale
+top-stale:
+	$(call top_stale,2_1_floorplan,flow/msq/scan_swap.tcl flow/msq/fastroute.tcl)
+	$(call top_stale,2_2_floorplan_macro,flow/msq/macro_place.tcl flow/msq/fence.tcl flow/msq/fenced_instances.tcl)
+	$(call top_stale,2_3_floorplan_tapcell,flow/msq/tapcell.tcl)
+	$(call top_stale,2_4_floorplan_pdn,flow/msq/pdn.tcl flow/msq/pins.tcl)
+	$(call top_stale,3_3_place_gp,flow/msq/pre_global_place.tcl flow/msq/global_place.tcl flow/msq/scan_stitch.tcl \
+	  flow/common/check_constraints.tcl)
+	$(call top_stale,3_5_place_dp,flow/msq/detail_place.tcl)
+	$(call top_stale,4_1_cts,flow/msq/clock_tree_post.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
+	$(call top_stale,5_1_grt,flow/msq/global_route_pre.tcl)
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-repair top-cts top-grt top-route top-final top-clean
 top-synth:
 	$(TOP_FLOW) synth
-top-floorplan:
+top-floorplan: top-stale
 	$(TOP_FLOW) floorplan
-top-gpl:
+top-gpl: top-stale
 	$(TOP_FLOW) 3_3_place_gp
-top-place:
+top-place: top-stale
 	$(TOP_FLOW) place
-top-repair:
+top-repair: top-stale
 	$(TOP_FLOW) place_repair_timing
+top-cts: top-stale
+	$(TOP_FLOW) cts
+top-grt: top-stale
+	$(TOP_FLOW) 5_1_grt
+top-route: top-stale
+	$(TOP_FLOW) route
+top-final: top-stale
+	$(TOP_FLOW) finish
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 

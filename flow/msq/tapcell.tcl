@@ -39,3 +39,22 @@ for {set y [$core yMin]} {$y + $height <= [$core yMax]} {incr y $height} {
   odb::dbRow_create $block stub_$y $site [$bank xMin] $y $orient HORIZONTAL 2 [$site getWidth]
 }
 puts "channel rows removed: $rows, with $taps taps; row stubs under the banks in their place"
+
+# TRUNK ROWS
+# Two rows at the middle of the centre channel's north half hold the clock
+# trunk's buffer, which a script places after the tree is built. A hard
+# blockage keeps every other cell out of them.
+set east [[$block findInst u_bank2] getBBox]
+set west [[$block findInst u_bank1] getBBox]
+set halo [ord::microns_to_dbu 1.0]
+set site_width [$site getWidth]
+set left [expr {(([$west xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width) * $site_width + [$core xMin]}]
+set sites [expr {([$east xMin] - $halo - $left) / $site_width}]
+set middle [expr {([$north yMin] + [$north yMax]) / 2}]
+set first [expr {[$core yMin] + (($middle - [$core yMin]) / $height) * $height}]
+for {set y $first} {$y < $first + 2 * $height} {incr y $height} {
+  set orient [expr {(($y - [$core yMin]) / $height) % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block trunk_$y $site $left $y $orient HORIZONTAL $sites $site_width
+}
+set blockage [odb::dbBlockage_create $block $left $first [expr {$left + $sites * $site_width}] [expr {$first + 2 * $height}]]
+puts [format "trunk rows: %d sites at (%.3f, %.3f)" $sites [ord::dbu_to_microns $left] [ord::dbu_to_microns $first]]
