@@ -61,3 +61,11 @@ Bank partition runs
      - 0
      - 1,689
 
+   * - r7, sign-off of r6
+     - whole sign-off run, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 1,689
