@@ -437,6 +437,41 @@ store wire sideways over a bank, where the banks leave no horizontal layer.
 The top's 7,985 um2 of cells then fill 75% of the spine outside the
 front-end fence and 55% inside it.
 
+Array wires over the banks
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Over a bank the abstract blocks M1 to M6, so the array and store wires
+cross the bank rows on M7 alone, straight from their pins to the spine. The
+pins keep the order of their registers along the spine, so no wire needs a
+jog over a bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - array nets above each column (4 lanes of 32 bits, 5 nets a bit)
+     - 640
+   * - A elements, tags and valids above the centre channel
+     - 100
+   * - M7 tracks over one bank (68.688 um at 0.064 um)
+     - 1,073
+   * - of those, clear of the M7 supply straps and their keep-out
+     - 907 to 931
+   * - use of the free M7 tracks over a bank
+     - 69% to 71%
+   * - store nets below each column (south row)
+     - 128 (130 under column 1)
+
+The wires fit. The global router is what decides whether the top routes,
+though, and FastRoute does not see this: where M6 is blocked under it and
+M7 is the top routing layer, it takes M7 as blocked too, so it counted no
+M7 track over any bank and sent the array wires over the banks on M3 and
+M5 (runs/msq r5). With M8 added to its range it still left only 3 or 4 of
+the 9 M7 tracks in each 0.57 um cell over a bank, against about 5 wires. It
+also skips the supply via stacks in the spine when it counts tracks. CUGR
+reads both as they are, so the top is routed globally with CUGR.
+
 Clock insertion by level
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
