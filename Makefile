@@ -209,7 +209,7 @@ signoff:
 	$(MAKE) top-final
 	@failed=""; \
 	for step in signoff-bank signoff-top $(SIGNOFF_OWN); do \
-	  $(MAKE) --no-print-directory $$step MSQ_STAGE=6_final TOP_STAGE=6_final || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at both levels and every own check passed"

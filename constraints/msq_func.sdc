@@ -26,7 +26,11 @@ if {[info exists ::env(MSQ_SCAN_EN_FREE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the clock ports undriven, because write_timing_model would count their driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(MSQ_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [all_outputs]
 
 set core [at_mean_arrival clk]

@@ -1,39 +1,99 @@
 set block [ord::get_db_block]
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# TRUNK BUFFER
-# The tree's root stands in the spine, 58 um below the pin. A buffer in the
-# trunk rows of the centre channel drives it, halfway down.
-set port_net [[$block findBTerm clk] getNet]
-set trunk_row ""
-foreach row [$block getRows] {
-  if {[string match trunk_* [$row getName]]} {
-    set trunk_row $row
-    break
+proc clock_buffer {name input_net location} {
+  upvar master master block block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Moves every load of a net behind a new buffer beside its driver.
+proc delay_stage {net name} {
+  upvar master master block block
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set output [clock_buffer $name $net [$driver getLocation]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
 }
-if {$trunk_row eq ""} {
-  error "clock trunk: no trunk row in the centre channel"
-}
-set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set buffer [odb::dbInst_create $block $master clkbuf_trunk]
-set trunk_net [odb::dbNet_create $block clknet_trunk]
-$trunk_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $trunk_net
-}
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm Y] connect $trunk_net
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set box [$trunk_row getBBox]
-set site_width [[$trunk_row getSite] getWidth]
-set x [expr {(([$pin_box xMin] - [$master getWidth] / 2 - [$box xMin]) / $site_width) * $site_width + [$box xMin]}]
-$buffer setOrient [$trunk_row getOrient]
-$buffer setLocation $x [$box yMin]
-$buffer setPlacementStatus FIRM
-puts [format "clock trunk: %s at (%.3f, %.3f) drives %d pins" [$buffer getName] \
-  [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]] [expr {[llength [$trunk_net getITerms]] - 1}]]
 
+# BANK CLOCKS
+# A buffer beside the spine's trunk buffer, fed from the channel's, drives a
+# buffer under each bank column, which drives the clock pins of its two banks.
+set trunk_net [$block findNet clknet_trunk_channel]
+set spine_buffer [$block findInst clkbuf_trunk_spine]
+set banks_net [clock_buffer clkbuf_banks $trunk_net [$spine_buffer getLocation]]
+set spine_bottom [[[$block findInst u_bank4] getBBox] yMax]
+set spine_top [[[$block findInst u_bank0] getBBox] yMin]
+set middle [expr {(($spine_bottom + $spine_top) / 2 / $row_height) * $row_height}]
+for {set column 0} {$column < 4} {incr column} {
+  set pins {}
+  foreach iterm $::msq_bank_clock_pins {
+    if {[[$iterm getInst] getName] in [list u_bank$column u_bank[expr {$column + 4}]]} {
+      lappend pins $iterm
+    }
+  }
+  set box [[lindex $pins 0] getBBox]
+  set net [clock_buffer clkbuf_bank_column$column $banks_net [list [$box xMin] $middle]]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+detailed_placement
+global_connect
+
+# BALANCE
+# The top's registers talk to the banks' registers every cycle, so they are
+# balanced to the banks' leaves: their mean arrival must follow the bank
+# clock pins' by the bank's own mean insertion. Buffers go ahead of the
+# tree's root, or ahead of the bank column buffers, one at a time.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set_propagated_clock [all_clocks]
+set register_pins [all_registers -clock clk -clock_pins]
+set bank_pins [get_pins -of_objects [get_cells u_bank*] -filter "lib_pin_name == clk"]
+set target $::env(MSQ_BANK_INSERTION)
+set root_net [$block findNet clknet_trunk_spine]
+for {set stage 0} {$stage < 40} {incr stage} {
+  estimate_parasitics -placement
+  set registers [mean_arrival $register_pins]
+  set banks [mean_arrival $bank_pins]
+  set lead [expr {$registers - $banks}]
+  puts [format "clock balance %d: registers %.1f ps, bank clock pins %.1f ps, lead %.1f ps, target %.1f ps" \
+    $stage $registers $banks $lead $target]
+  if {abs($lead - $target) <= 6.0} {
+    break
+  }
+  if {$lead < $target} {
+    delay_stage $root_net clkbuf_trunk_delay$stage
+  } else {
+    delay_stage $banks_net clkbuf_banks_delay$stage
+  }
+  detailed_placement
+}
+source $::env(MSQ_FLOW)/scan_reorder.tcl
+detailed_placement
 global_connect
 estimate_parasitics -placement
 
@@ -45,7 +105,9 @@ read_sdc $::env(MSQ_FLOW_SDC)
 # REPAIR
 source $::env(MSQ_ROOT)/flow/common/hold_cells.tcl
 repair_timing_helper
-detailed_placement
+# Hold buffers on the north and south ports start at the die edge, 58 um
+# (214 rows) across a bank row from the nearest row of the spine.
+detailed_placement -max_displacement {500 250}
 check_placement -verbose
 
 # New buffers join the supplies

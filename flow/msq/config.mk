@@ -100,17 +100,20 @@ export SKIP_REPORT_METRICS = 1
 
 
 # CLOCK TREE
-# The tree builder balances the banks' clock pins against the top's flops
-# with the insertion delay that the bank's view gives. The trunk from the
-# pin gets its buffer in the centre channel after the tree is built, and
-# the port budgets count from the mean arrival from then on.
+# The tree is built for the top's registers and clock gates. The banks' clock
+# pins are fed from the trunk after it, early by the bank's own insertion.
+# The trunk from the pin has its buffers in place before the tree is built,
+# and the port budgets count from the mean arrival once it is.
 export MSQ_FLOW_SDC           = $(MSQ_ROOT)/constraints/msq_func.sdc
+export PRE_CTS_TCL            = $(MSQ_FLOW)/clock_tree_pre.tcl
+# The bank's mean insertion from its clock pin to its leaves at SS (168 to 199 ps in bank r6)
+export MSQ_BANK_INSERTION     = 184
 export POST_CTS_TCL           = $(MSQ_FLOW)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL   = $(MSQ_FLOW)/global_route_pre.tcl

@@ -23,7 +23,7 @@ top-stale:
 	$(call top_stale,3_3_place_gp,flow/msq/pre_global_place.tcl flow/msq/global_place.tcl flow/msq/scan_stitch.tcl \
 	  flow/common/check_constraints.tcl)
 	$(call top_stale,3_5_place_dp,flow/msq/detail_place.tcl)
-	$(call top_stale,4_1_cts,flow/msq/clock_tree_post.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
+	$(call top_stale,4_1_cts,flow/msq/clock_tree_pre.tcl flow/msq/clock_tree_post.tcl flow/msq/scan_reorder.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
 	$(call top_stale,5_1_grt,flow/msq/global_route_pre.tcl)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-repair top-cts top-grt top-route top-final top-clean
@@ -110,3 +110,15 @@ ci-top: top-clean
 	$(MAKE) top-place TOP_BANK_VIEWS=$(TOP_EARLY_BANK)
 	$(MAKE) top-check TOP_BANK_VIEWS=$(TOP_EARLY_BANK)
 	$(MAKE) top-check-test TOP_BANK_VIEWS=$(TOP_EARLY_BANK)
+
+# Hand-off views of the routed top: GDS, LEF abstract, netlist, SPEF, the constraints of each mode, and a Liberty
+# timing model for each mode at SS, TT and FF, one corner a session
+TOP_VIEWS = $(CURDIR)/build/views/msq
+.PHONY: top-views
+top-views: top-final
+	mkdir -p $(TOP_VIEWS)
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/views.tcl CORNERS=$$corner MSQ_VIEW=1 MSQ_MODE=$$mode \
+	    MSQ_MODE_SDC=$(CURDIR)/constraints/msq_$$mode.sdc MSQ_VIEWS=$(TOP_VIEWS) \
+	    RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	done; done
