@@ -483,10 +483,15 @@ along the spine to the clock pin of column 0 or 3 (120.5 um) and out to the
 bank edge (19.7 um): 218 um in all. At about 0.6 ps/um for a repeated M5
 clock wire and five BUFx12 stages this is near 180 ps, within the 280 ps.
 The top's own registers talk to the banks' registers every cycle, so they
-are balanced to the banks' leaves at 500 ps rather than to the bank clock
-pins. With no rows beside the bank rows, the trunk's first 57.8 um down the
-centre channel is a single wire from the pin to the first buffer in the
-spine.
+are balanced to the banks' leaves rather than to the bank clock pins. The
+tree is built for the top's registers and clock gates alone. The banks'
+clock pins are then fed from the trunk through one buffer under each bank
+column, and buffers are added ahead of the tree's root or ahead of the
+column buffers until the registers' mean arrival follows the bank pins' by
+the bank's own mean insertion, 184 ps. Two rows in the middle of the
+centre channel's north half take the trunk's first buffer, so the wire
+from the pin is cut in two, and a second buffer at the top of the spine
+drives the tree.
 
 IR drop by level
 ^^^^^^^^^^^^^^^^

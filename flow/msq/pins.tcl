@@ -3,6 +3,9 @@
 # edges take only the tracks that the supply straps leave free. Each M7 pin
 # keeps a whole track over the banks, where its wire runs straight to the
 # spine.
+if {[info exists ::env(MSQ_PDN_THIN)] && $::env(MSQ_PDN_THIN)} {
+  source $::env(MSQ_FLOW)/pdn_thin.tcl
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -102,6 +105,11 @@ proc bits {name from to} {
   return $names
 }
 
+# The outer columns' pins keep 1 um from the west and east edges, where the
+# router finds no access to a pin on the first M7 track.
+set edge_lo [expr {[$die xMin] + [ord::microns_to_dbu 1.0]}]
+set edge_hi [expr {[$die xMax] - [ord::microns_to_dbu 1.0]}]
+
 # NORTH EDGE: ARRAY PORT
 # Slot s of lanes 4c to 4c+3, and B elements 4c to 4c+3, sit above column c,
 # ordered by lane and bit. The A elements, tags and valids sit above the
@@ -163,8 +171,8 @@ for {set column 0} {$column < 4} {incr column} {
         "arr_rd_b\[$index\]"
     }
   }
-  set lo $column_left($column)
-  set hi $column_right($column)
+  set lo [expr {max($column_left($column), $edge_lo)}]
+  set hi [expr {min($column_right($column), $edge_hi)}]
   if {$column == 1} { set hi [expr {min($hi, $centre_lo - $step)}] }
   if {$column == 2} { set lo [expr {max($lo, $centre_hi + $step)}] }
   spread $names M7 [free_tracks M7 $lo $hi north $reach] north
@@ -176,8 +184,8 @@ for {set column 0} {$column < 4} {incr column} {
   if {$column == 1} {
     lappend names st_valid st_ready
   }
-  set lo $column_left($column)
-  set hi $column_right($column)
+  set lo [expr {max($column_left($column), $edge_lo)}]
+  set hi [expr {min($column_right($column), $edge_hi)}]
   if {$column == 1} { set hi [expr {min($hi, $centre_lo - $step)}] }
   if {$column == 2} { set lo [expr {max($lo, $centre_hi + $step)}] }
   spread $names M7 [free_tracks M7 $lo $hi south $reach] south

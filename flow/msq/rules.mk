@@ -19,7 +19,7 @@ top-stale:
 	$(call top_stale,2_1_floorplan,flow/msq/scan_swap.tcl flow/msq/fastroute.tcl)
 	$(call top_stale,2_2_floorplan_macro,flow/msq/macro_place.tcl flow/msq/fence.tcl flow/msq/fenced_instances.tcl)
 	$(call top_stale,2_3_floorplan_tapcell,flow/msq/tapcell.tcl)
-	$(call top_stale,2_4_floorplan_pdn,flow/msq/pdn.tcl flow/msq/pins.tcl)
+	$(call top_stale,2_4_floorplan_pdn,flow/msq/pdn.tcl flow/msq/pins.tcl flow/msq/pdn_thin.tcl)
 	$(call top_stale,3_3_place_gp,flow/msq/pre_global_place.tcl flow/msq/global_place.tcl flow/msq/scan_stitch.tcl \
 	  flow/common/check_constraints.tcl)
 	$(call top_stale,3_5_place_dp,flow/msq/detail_place.tcl)
@@ -122,3 +122,28 @@ top-views: top-final
 	    MSQ_MODE_SDC=$(CURDIR)/constraints/msq_$$mode.sdc MSQ_VIEWS=$(TOP_VIEWS) \
 	    RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
 	done; done
+
+# FastRoute's blocked tracks over a bank and over the spine, for the top routing layer MSQ_TOP (default M7)
+.PHONY: top-router-capacity
+top-router-capacity:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/router_capacity.tcl MSQ_STAGE=$(TOP_STAGE) $(if $(MSQ_TOP),MSQ_TOP=$(MSQ_TOP)) \
+	  RUN_LOG_NAME_STEM=router_capacity_$(or $(MSQ_TOP),M7)
+
+# Array pin order for the array team, west to east along the north edge, from the routed top or MSQ_ODB
+TOP_PIN_ODB = $(or $(MSQ_ODB),$(TOP_RESULTS)/6_final.odb)
+.PHONY: top-pin-order top-pin-order-test
+top-pin-order:
+	mkdir -p $(TOP_VIEWS)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/pin_order.tcl MSQ_ODB=$(TOP_PIN_ODB) \
+	  MSQ_PIN_ORDER=$(TOP_VIEWS)/array_pins.csv RUN_LOG_NAME_STEM=pin_order
+
+# The order must be refused for a database with one array pin off the north edge, with exactly the expected fault.
+TOP_PIN_BAD = tests/cases/pin_order_bad
+top-pin-order-test:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_PIN_BAD)/break.tcl MSQ_ODB=$(TOP_PIN_ODB) \
+	  MSQ_BAD_ODB=$(TOP_WORK)/bad_pin_order.odb RUN_LOG_NAME_STEM=bad_pin_order
+	rm -f $(TOP_WORK)/bad_array_pins.csv
+	! $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/pin_order.tcl MSQ_ODB=$(TOP_WORK)/bad_pin_order.odb \
+	  MSQ_PIN_ORDER=$(TOP_WORK)/bad_array_pins.csv RUN_LOG_NAME_STEM=pin_order_bad > $(TOP_WORK)/pin_order_bad.log 2>&1
+	test ! -e $(TOP_WORK)/bad_array_pins.csv
+	grep '^FAIL' $(TOP_WORK)/pin_order_bad.log | diff - $(TOP_PIN_BAD)/expected.txt

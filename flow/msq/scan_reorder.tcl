@@ -18,22 +18,36 @@ proc snake {items band} {
   return [lmap entry $keyed {lindex $entry 0}]
 }
 
-# The one load of a net that leads on along the chain: a scan input, a buffer
-# or the chain's scan output buffer.
-proc next_load {net} {
+# The next element of a chain after a net: a scan input or the chain's scan
+# output buffer, found through any buffers that repair put in between, with
+# the buffers passed on the way. Functional loads of the net are skipped.
+proc next_load {net {depth 0}} {
+  set buffers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop $inst]
+      return [list flop $inst {}]
     }
     if {[string match scan_out_buffer_* [$inst getName]]} {
-      return [list tail $iterm]
+      return [list tail $iterm {}]
     }
     if {[string match BUF* $master] || [string match HB* $master]} {
-      return [list buffer $inst]
+      lappend buffers $inst
     }
+  }
+  if {$depth < 4} {
+    foreach buffer $buffers {
+      set found [next_load [[$buffer findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        lassign $found kind item passed
+        return [list $kind $item [concat [list $buffer] $passed]]
+      }
+    }
+  }
+  if {$depth > 0} {
+    return ""
   }
   error "scan reorder: chain lost at net [$net getName]"
 }
@@ -47,14 +61,19 @@ foreach chain {32 33 34 35} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set head ""
   while {1} {
-    lassign [next_load $net] kind item
-    if {$kind eq "tail"} break
-    if {$kind eq "buffer"} {
-      if {$head ne ""} { lappend bypassed $item }
-      set net [[$item findITerm Y] getNet]
-      continue
+    lassign [next_load $net] kind item passed
+    if {$head eq ""} {
+      # Buffers between the scan input port and the first flop stay.
+      set head [expr {[llength $passed] ? [[[lindex $passed end] findITerm Y] getNet] : $net}]
+    } else {
+      # A buffer that drives nothing but the chain is bypassed and removed.
+      foreach buffer $passed {
+        if {[llength [[[$buffer findITerm Y] getNet] getITerms]] == 2} {
+          lappend bypassed $buffer
+        }
+      }
     }
-    if {$head eq ""} { set head $net }
+    if {$kind eq "tail"} break
     lappend members $item
     set net [[$item findITerm QN] getNet]
   }
