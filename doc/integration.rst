@@ -261,9 +261,8 @@ of which is a ``VDD`` or ``VSS`` pin over the whole die height.
 
 Each M7 strap crosses every M6 strap pin of a bank it passes over, so each
 bank is fed at about 65 points for each supply (plan, IR drop by level).
-When ``MSQ_PDN_THIN`` is set, each M7 strap in the spine keeps the via
-stacks from M2 to M7 of every other rail of its supply, alternating from
-strap to strap. Every rail then still meets a stack every 21.6 um, and half
+In the spine each M7 strap keeps the via stacks from M2 to M7 of every
+other rail of its supply, alternating from strap to strap. Every rail then still meets a stack every 21.6 um, and half
 of the horizontal tracks that cross a strap stay open.
 
 The static IR drop limit of 3% per rail is shared equally between the

@@ -505,6 +505,16 @@ for each supply), M8 (1.6 um, 10.8 um) and M9 (1.6 um, 21.6 um). Each M7
 strap crosses every M6 strap pin of a bank, so a bank is fed at about 65
 points for each supply.
 
+In the spine the rails meet a via stack to the M7 straps of their supply
+every 21.6 um rather than every 10.8 um: each stack's pads on M3 to M6 cut
+one or two of the horizontal tracks that cross the strap, and the spine's
+horizontal tracks are what its wiring needs (CUGR's overflow on the placed
+top fell from 48,325 to 40,880, runs/msq r7). The two M1 and M2 rails of a
+row together carry about 28 ohm/um, so a 21.6 um span with both ends fed
+drops about I R / 8: some 5 mV if the cells draw 8 mW per 1,000 um2 (an
+assumed density, not a measured one), against
+1.2 mV at 10.8 um. The sign-off IR run of the top gives the figure.
+
 Bank port budgets seen from the top
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

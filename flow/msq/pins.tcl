@@ -3,9 +3,7 @@
 # edges take only the tracks that the supply straps leave free. Each M7 pin
 # keeps a whole track over the banks, where its wire runs straight to the
 # spine.
-if {[info exists ::env(MSQ_PDN_THIN)] && $::env(MSQ_PDN_THIN)} {
-  source $::env(MSQ_FLOW)/pdn_thin.tcl
-}
+source $::env(MSQ_FLOW)/pdn_thin.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
