@@ -292,6 +292,38 @@ the ring's chain is on bit 36, clocked by ``ring_clk``. Chains shift at
 flop to flop, so the tester must take each chain's parity from the scan
 netlist.
 
+Partition budgets
+-----------------
+
+The bank is signed off against these budgets in its own constraints, and
+the top times the bank through the Liberty views of that routed bank
+(runs/msq_bank r7, whole sign-off run, SIGNOFF
+PASS). Port delays count from the bank's mean clock arrival at its leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+     - met at the bank's sign-off
+   * - outside delay on the bank's inputs (requests, writes, ``rst_n``)
+     - 760 ps
+     - setup +25.0 ps at SS, from ``rst_n``; hold +5.1 ps at FF
+   * - outside delay on the bank's outputs (slices)
+     - 700 ps
+     - setup +46.7 ps at SS (``rd_b_data[25]``); hold +51.9 ps at FF
+   * - clock insertion inside the bank, from its clock pin
+     - 220 ps
+     - 165.9 ps mean at SS (124.5 ps at TT, 102.8 ps at FF); 168 to 199 ps
+       to every flop and macro at SS (bank r6)
+   * - skew inside the bank
+     - part of the 100 ps across both levels
+     - 19.6 ps; 14.0 ps at the port registers
+   * - static IR drop inside the bank
+     - 1.5%
+     - 1.28% on VDD, 1.15% on VSS, fed at the 66 points for each supply
+       where the top's M7 straps cross the bank's M6 strap pins
+
 Two copies on the SoC
 ---------------------
 

@@ -47,3 +47,19 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - 181,393
      -
      - 7,985
+   * - r6, first clock tree
+     - clock tree, CUGR global route, detailed route stopped in iteration 0
+     - -11.1 (after the tree, placement parasitics)
+     - 
+     - +10.0 at the 10 ps margin (589 hold buffers)
+     - 52,667 (CUGR)
+     - stopped: a pin 16 nm from the west edge
+     - 
+   * - r7, pins off the corners, every other spine via stack
+     - clock tree, CUGR global route, detailed route (see r7)
+     - -22.9 (after the tree, placement parasitics)
+     - 
+     - +10.0 at the 10 ps margin (4,172 hold buffers)
+     - 40,880 (CUGR); 48,325 with every via stack
+     - see r7
+     - 

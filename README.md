@@ -10,69 +10,86 @@ eight bank partitions (`msq_bank`), each with two 64x64 register-file macros
 and a slice of the 32 x 512-bit operand registers. The design is built in
 ASAP7 at 937.5 MHz (1,067 ps) with OpenROAD-flow-scripts.
 
-![Top level after placement](runs/msq/r5_placed.png)
+![Top level after its clock tree](runs/msq/r7_clock_tree.png)
 
-The top level after placement (run r5 of `msq`): the eight banks in two rows,
-and every top cell in the spine between them, with the front end fenced at
-its centre. The channels between the bank columns carry wires only.
+The top level after its clock tree (run r7 of `msq`): the eight banks in two
+rows, every top cell in the spine between them, with the front end at its
+centre, and the clock trunk's first buffer halfway down the centre channel.
+The top is not yet routed.
 
 ## Targets
 
-Every figure names the run that made it, and the records are in runs/. All
-runs used the RTL of commit 33a0d70, which this commit leaves unchanged.
-Figures that rest on the macro's typical-only Liberty are estimates.
+Every figure names the run that made it, and the records are in runs/. The
+figures come from commit 079724f and the runs named, on the RTL of commit
+33a0d70, which has not changed since. Figures that rest on the macro's
+typical-only Liberty are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1,067 ps | bank routed +25.0 ps (sign-off, extracted); top placed +24.5 ps (ideal clocks), no clock tree or routing at the top yet | bank r6, top r5 |
-| hold at FF, 8 ps uncertainty | met | bank routed: +5.1 ps at FF, +15.2 ps at SS; top not routed | bank r6 |
+| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1,067 ps | bank routed +25.0 ps (sign-off, extracted); top after its clock tree -22.9 ps at four clock-gate enables (placement parasitics), not routed | bank r7, top r7 |
+| hold at FF, 8 ps uncertainty | met | bank routed +5.1 ps at FF, +15.2 ps at SS; top after its tree met at the flow's 10 ps margin, not routed | bank r7, top r7 |
 | issue to array port, any bank | at most 7 cycles | 6 (every bank set, column and row address) | `msq_tb +test=latency` |
 | sustained rate, two interleaved tiles | 2.0 rows a cycle | 2.000 (1,024 rows in 512 cycles) | `msq_tb +test=workload` |
-| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | inside the bank 168 to 199 ps at SS (budget 220); not measured flat, no clock tree at the top yet | bank r6 |
-| clock skew | at most 100 ps | inside each bank copy 15 to 24 ps (placement estimate); not measured flat | runs/flat r1 |
+| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | top registers 348.2 ps mean and bank clock pins 167.4 ps mean (placement parasitics, SS), inside the bank 168 to 199 ps; not measured flat on routed data | top r7, bank r6 |
+| clock skew | at most 100 ps | inside each bank copy 19.6 ps; not measured flat on routed data | bank r6 |
 | SLVT share of cells | at most 32% | 12.5% flat (bank 15.8%, top 8.0%), placement stage | runs/flat r1 |
-| static IR drop per level | 1.5% (3% shared) | bank 1.28%; top not measured | bank r6 |
-| outline | 2:1, long side north | 309.744 x 154.980 um | top r5 |
-| bank utilization at the start | 52% | 52.2% | bank r3 |
-| channels between partitions | at most 12 um, wires and clock buffers only | 11.664 um, no cells | top r5 |
-| port budgets | array 375 ps, `ins_*` 480, `ld_*` 585, `st_*` 480, ring 4 ns | in the SDC; met at placement (worst port path +117.1 ps at `ld_data`) | top r5 |
-| routing layers | bank M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow; checked by the floorplan check | bank r3, top r5 |
-| cells | bank about 23,000, top about 18,000 (first estimate) | bank 7,345, top 47,057 at synthesis; planned sizes corrected in the plan | bank r2, top r2 |
-| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; bank 30 of 30 and 19 of 20 | sign-off, `--only mutants` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off, `--only coverage` |
+| static IR drop per level | 1.5% (3% shared) | bank 1.28%; top not measured | bank r7 |
+| outline | 2:1, long side north | 309.744 x 154.980 um (48,004 um2, goal 48,600) | top r7 |
+| bank utilization at the start | 52% | 52.2% (outline 3,968.8 um2, goal 4,000) | bank r3 |
+| channels between partitions | at most 12 um, wires and clock buffers only | 11.664 um; the centre channel holds the clock trunk's first buffer | top r7 |
+| port budgets | array 375 ps, `ins_*` 480, `ld_*` 585, `st_*` 480, ring 4 ns | in the SDC; bank's met at sign-off; top not routed | bank r7 |
+| routing layers | bank M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow; checked by the floorplan check | bank r3, top r7 |
+| cells | planned: bank 7,300, top 47,000 (ceilings 14,600 and 94,000) | bank 7,345, top 47,057 at synthesis | bank r2, top r2 |
+| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; bank 30 of 30 and 19 of 20 (93.3% and 85.0% by the bank's own bench alone, which binds at a release) | sign-off; bank r7 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
 
 ## Status
 
-The design is not signed off. What has landed:
+The design is not signed off. The bank partition is: its whole sign-off run
+gives SIGNOFF PASS (runs/msq_bank r7). The top is not: it is placed and has
+its clock tree and a global route, and its detailed routing has not
+finished.
 
-- Specification (`doc/interface.rst`, `doc/plan.rst`), reference model, RTL of
-  both levels, and two self-checking testbenches. Sign-off's lock, design,
-  bench, coverage and mutants checks pass at both levels.
-- Both levels synthesized and placed on the designed floorplan at the
-  specification's clock, with scan chains stitched (bank: 4 chains of 685
-  flops; top: chains 32 to 36 by clock domain).
-- The early sign-off run (constraints, exceptions, taps) passes at both
-  levels on the placed databases.
-- Own checks with their self-tests: four-state reset check, scan shift
-  simulation, flat timing, clock insertion and Vt share across both levels,
-  floorplan targets of each level.
+Closed:
+
+- Specification, reference model, RTL of both levels and two self-checking
+  testbenches; sign-off's lock, design, bench, coverage and mutants pass at
+  both levels.
+- The bank, routed with GDS, LEF and a Liberty view a corner, and signed off
+  (SIGNOFF PASS, bank r7). Gate-level simulation from every random start
+  passes since the bench gives both resets a real falling edge.
+- The cause of the top's global-route overflow (r5): FastRoute takes M7 as
+  blocked over every bank, since the bank's abstract blocks M6 below it and
+  M7 is the top routing layer (`make top-router-capacity`,
+  runs/msq r7_router_capacity.txt). The top is routed globally with CUGR,
+  which sees M7 open over the banks.
+- The top's clock tree: trunk buffers in the centre channel and at the top of
+  the spine, the banks fed early from the trunk by their own insertion, scan
+  chains stitched again by clock leaf (runs/msq r6, r7).
+- Own checks with self-tests: four-state reset check (Icarus on the RTL as
+  written and as muxes), scan shift, flat timing (clock gates handled by a
+  constraint, no Liberty edit), clock insertion, Vt share, floorplan targets
+  of each level (now with `rst_n` on the south edge), array pin order.
+- `make signoff` is written: both levels to GDS and views, the sign-off
+  command at each level, and the own checks. It has not yet run from a clean
+  checkout, since the top does not route through.
 
 Open, with the figures and reasons in `signoff/pending` and `runs/`:
 
-- The bank is routed with no DRC marker, and its whole sign-off run
-  (runs/msq_bank r6) gives SIGNOFF OPEN: every check passes but gate-level
-  simulation, which fails from two of the random starts on "ring_out high in
-  ring reset" (the ring reset synchronizer sees no falling edge when the
-  random start already holds `ring_rst_n` low). Its timing views and LEF are
-  written. Hold at FF keeps only +5.1 ps.
-- The top has no clock tree, routing, GDS or whole sign-off run. Every check
-  that needs them stands in `signoff/pending`.
-- The top's trial global route still overflows (181,393, runs/msq r5), over
-  the bank rows on layers that the banks own, from array and store nets. The
-  channels are now free of cells (r4, r5), which took the overflow down from
-  215,512; the cause of the rest is not yet found.
-- Clock insertion, skew and IR drop across both levels are not measured, since
-  the top has no clock tree yet.
+- The top's detailed routing (runs/msq r7): CUGR still reports an overflow
+  of 40,880, most of it in the spine's horizontal layers and along the north
+  edge, and detailed routing had tens of thousands of violations in its first
+  iteration. No routed top, GDS, views or whole sign-off run exists for it.
+- Four clock-gate enables of the store rows miss setup by up to 22.9 ps
+  after the top's tree (placement parasitics): the gates stand early in the
+  tree and their enables come from registers at its leaves.
+- Hold repair after the top's tree needed 4,172 buffers in r7 (589 in r6),
+  mostly on the load and crossbar registers; the cause of the rise is not
+  yet read from the paths.
+- Flat timing, insertion and skew across both levels on routed data, the
+  top's IR drop and the SLVT share after routing are not measured.
+- Hold at FF inside the bank keeps only +5.1 ps, which flat timing must
+  confirm.
 - RTL freeze is not declared.
 
 ## Use
@@ -89,12 +106,14 @@ the project's own checks with their self-tests. Other targets:
 | target | what it does |
 |---|---|
 | `make bank-place`, `make top-place` | a level through placement |
-| `make bank-cts`, `make bank-route`, `make bank-final` | the bank's later stages |
+| `make bank-cts`, `make bank-route`, `make bank-final`, `make bank-views` | the bank's later stages and views |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages and views |
+| `make top-router-capacity`, `make top-pin-order` | the global router's tracks over a bank; the array port's pin order |
 | `make xcheck`, `make flat-checks`, `make vt-share` | own checks |
 
-`make signoff`, which is to rebuild every level to GDS and run the sign-off
-command and the own checks, is not written yet, since the top has no
-routing stage.
+`make signoff` rebuilds both levels from the RTL to GDS and views, runs the
+sign-off command at each level and the project's own checks, and passes only
+on SIGNOFF PASS at both levels with every own check passing.
 
 Tools: the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `/opt/orfs/flow`
