@@ -110,9 +110,9 @@ parse_inputs() {
   done
 }
 
-# The bank's flow estimates its clock wires on M5, the top's on the platform's default.
+# Both levels' flows estimate their clock wires on M5.
 bank_rc=$root/flow/common/wire_rc.tcl
-top_rc=$FLOW_HOME/platforms/asap7/setRC.tcl
+top_rc=$root/flow/common/wire_rc.tcl
 
 resolve_inputs() {
   local corner=$1

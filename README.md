@@ -30,8 +30,8 @@ typical-only Liberty are estimates.
 | hold at FF, 8 ps uncertainty | met | bank routed +5.1 ps at FF, +15.2 ps at SS; top after its tree met at the flow's 10 ps margin, not routed | bank r7, top r7 |
 | issue to array port, any bank | at most 7 cycles | 6 (every bank set, column and row address) | `msq_tb +test=latency` |
 | sustained rate, two interleaved tiles | 2.0 rows a cycle | 2.000 (1,024 rows in 512 cycles) | `msq_tb +test=workload` |
-| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | top registers 348.2 ps mean and bank clock pins 167.4 ps mean (placement parasitics, SS), inside the bank 168 to 199 ps; not measured flat on routed data | top r7, bank r6 |
-| clock skew | at most 100 ps | inside each bank copy 19.6 ps; not measured flat on routed data | bank r6 |
+| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | 324.8 to 472.8 ps flat at SS, 213.9 to 321.6 ps at FF (top after its tree with placement parasitics, bank extracted); not measured on a routed top | runs/flat r2 |
+| clock skew | at most 100 ps | missed: 148.0 ps flat at SS, 107.7 ps at FF (same estimate), from the load beat registers' gated subtrees; inside each bank 19.6 ps | runs/flat r2, bank r7 |
 | SLVT share of cells | at most 32% | 12.5% flat (bank 15.8%, top 8.0%), placement stage | runs/flat r1 |
 | static IR drop per level | 1.5% (3% shared) | bank 1.28%; top not measured | bank r7 |
 | outline | 2:1, long side north | 309.744 x 154.980 um (48,004 um2, goal 48,600) | top r7 |
@@ -86,8 +86,13 @@ Open, with the figures and reasons in `signoff/pending` and `runs/`:
 - Hold repair after the top's tree needed 4,172 buffers in r7 (589 in r6),
   mostly on the load and crossbar registers; the cause of the rise is not
   yet read from the paths.
-- Flat timing, insertion and skew across both levels on routed data, the
-  top's IR drop and the SLVT share after routing are not measured.
+- Clock skew across both levels misses the 100 ps limit on the top after
+  its tree (148.0 ps at SS, 107.7 ps at FF, placement parasitics for the top,
+  runs/flat r2): the tree builder leaves the load beat registers' gated
+  subtrees up to 119 ps after the top's other registers. Flat setup misses
+  by 2.1 ps at `scan_out[32]` and hold by 7.3 ps from `ins_data` at SS.
+- Flat timing, insertion and skew on routed data, the top's IR drop and the
+  SLVT share after routing are not measured.
 - Hold at FF inside the bank keeps only +5.1 ps, which flat timing must
   confirm.
 - RTL freeze is not declared.
