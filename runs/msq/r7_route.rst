@@ -73,3 +73,27 @@ A count this high after the first iteration means that the detailed router
 agrees with CUGR: the spine's horizontal layers and M7 over the north bank
 row are over-full as placed. The run was left to go on; its later counts
 are below where they were read.
+
+The second iteration (34 minutes) brought the count to 54,661. M7, over the
+north bank row, came down to 523 shorts and 972 end-of-line keep-outs,
+while the spine's lower layers kept most of the rest:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54661.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1890      0   1380      0    395      0   1289      0
+   Metal Spacing        4    730      0   2314      0    974      0   1581      0   1802      0    254
+   Short                0   2802    172   1982    102   4598     88   1229     24   2933    308    523
+   eolKeepOut           0   4125      0   3097      0   9412      0   1952      0   2819      0    972
+
+So the wires over the banks fit on M7, as the plan's count of tracks has
+it, and the spine is what is over-full: its M2 to M4, where every cell's
+pins are reached, and M6, which carries the long horizontal runs. The run
+was still in its third iteration when this was written (54,027 at 60% of
+it), about 13 minutes an iteration later on; at that rate it would not end
+within this session, and no routed database, GDS or sign-off run of the top
+came from it.
+
+Not checked here: timing with routed parasitics, antennas, fill, the top's
+GDS and views, and the top's whole sign-off run.

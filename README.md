@@ -77,9 +77,11 @@ Closed:
 Open, with the figures and reasons in `signoff/pending` and `runs/`:
 
 - The top's detailed routing (runs/msq r7): CUGR still reports an overflow
-  of 40,880, most of it in the spine's horizontal layers and along the north
-  edge, and detailed routing had tens of thousands of violations in its first
-  iteration. No routed top, GDS, views or whole sign-off run exists for it.
+  of 40,880, and detailed routing ended its first iterations with 130,115
+  and then 54,661 violations. The wires over the banks fit on M7 (523 shorts
+  left there); the spine's M2 to M4 and M6 hold most of the rest, so the
+  spine is over-full as placed. No routed top, GDS, views or whole sign-off
+  run exists for it.
 - Four clock-gate enables of the store rows miss setup by up to 22.9 ps
   after the top's tree (placement parasitics): the gates stand early in the
   tree and their enables come from registers at its leaves.
