@@ -20,13 +20,15 @@ The top is not yet routed.
 ## Targets
 
 Every figure names the run that made it, and the records are in runs/. The
-figures come from commit 079724f and the runs named, on the RTL of commit
-33a0d70, which has not changed since. Figures that rest on the macro's
+bank's figures come from bank r6 and its sign-off run r7 (commit 3a094a1),
+the top's from top r7 (commit 079724f) and the flat ones from runs/flat r2
+(commit df46cbd), all on the RTL of commit 33a0d70, which has not changed
+since. Figures that rest on the macro's
 typical-only Liberty are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1,067 ps | bank routed +25.0 ps (sign-off, extracted); top after its clock tree -22.9 ps at four clock-gate enables (placement parasitics), not routed | bank r7, top r7 |
+| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1,067 ps | bank routed +25.0 ps (sign-off, extracted); top after its clock tree -22.9 ps at six clock-gate enables (placement parasitics), not routed | bank r7, top r7 |
 | hold at FF, 8 ps uncertainty | met | bank routed +5.1 ps at FF, +15.2 ps at SS; top after its tree met at the flow's 10 ps margin, not routed | bank r7, top r7 |
 | issue to array port, any bank | at most 7 cycles | 6 (every bank set, column and row address) | `msq_tb +test=latency` |
 | sustained rate, two interleaved tiles | 2.0 rows a cycle | 2.000 (1,024 rows in 512 cycles) | `msq_tb +test=workload` |
@@ -82,7 +84,7 @@ Open, with the figures and reasons in `signoff/pending` and `runs/`:
   left there); the spine's M2 to M4 and M6 hold most of the rest, so the
   spine is over-full as placed. No routed top, GDS, views or whole sign-off
   run exists for it.
-- Four clock-gate enables of the store rows miss setup by up to 22.9 ps
+- Six clock-gate enables of the store rows miss setup by up to 22.9 ps
   after the top's tree (placement parasitics): the gates stand early in the
   tree and their enables come from registers at its leaves.
 - Hold repair after the top's tree needed 4,172 buffers in r7 (589 in r6),
