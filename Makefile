@@ -20,19 +20,22 @@ BANK_FLOW    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)' MSQ_SCAN_EN_FREE=1 $(BANK_FLOW_ARGS)
 
 # ORFS restarts from the first stage whose inputs changed, but it does not know our hooks. Each stage keeps the
-# checksum of its hooks beside its database, and a stage whose hooks' content changed is removed, so that the run
-# restarts there. A database without a checksum is taken as current.
+# checksum of its hooks, and of the settings named in its optional fourth argument, beside its database, and a stage
+# whose hooks' content or settings changed is removed, so that the run restarts there. A database without a checksum
+# is taken as current.
 define stage_stale
-	@sum=$$(cat $(3) | sha256sum | cut -c1-64); \
+	@sum=$$( (cat $(3); echo -n '$(4)') | sha256sum | cut -c1-64); \
 	if [ -f $(1)/$(2).odb ] && [ -f $(1)/$(2).hooks ] && [ "$$(cat $(1)/$(2).hooks)" != "$$sum" ]; then \
 	  echo "$(2) runs again: its hooks changed"; rm -f $(1)/$(2).odb; fi; \
 	mkdir -p $(1) && echo $$sum > $(1)/$(2).hooks
 endef
-bank_stale = $(call stage_stale,$(BANK_RESULTS),$(1),$(2))
+bank_stale = $(call stage_stale,$(BANK_RESULTS),$(1),$(2),$(3))
+# The outline's settings, read from the bank's configuration
+BANK_OUTLINE := $(shell grep -E '^export MSQ_(UTILIZATION|WIDTH_EXCESS) ' flow/msq_bank/config.mk | tr -s ' ')
 
 .PHONY: bank-stale
 bank-stale:
-	$(call bank_stale,2_1_floorplan,flow/msq_bank/outline.tcl flow/common/scan_swap.tcl)
+	$(call bank_stale,2_1_floorplan,flow/msq_bank/outline.tcl flow/common/scan_swap.tcl,$(BANK_OUTLINE))
 	$(call bank_stale,2_2_floorplan_macro,flow/common/check_macros.tcl)
 	$(call bank_stale,2_4_floorplan_pdn,flow/common/check_supplies.tcl)
 	$(call bank_stale,3_3_place_gp,flow/msq_bank/global_place.tcl flow/common/scan_stitch.tcl flow/common/check_supplies.tcl flow/common/check_constraints.tcl)

@@ -1,8 +1,8 @@
 # FLOORPLAN TARGETS OF THE TOP
 # Holds a floorplanned or placed top to its floorplan: outline, bank rows and
 # orientations, channels and spine, pin edges, layers and columns, the core
-# reset pin, routing layers and the front-end fence. Prints one line a rule
-# and exits non-zero on any failure.
+# reset pin, routing layers, the front-end fence and the cell density of the
+# spine. Prints one line a rule and exits non-zero on any failure.
 source $::env(MSQ_FLOW)/fenced_instances.tcl
 read_db $::env(MSQ_ODB)
 set block [ord::get_db_block]
@@ -13,7 +13,7 @@ proc verdict {rule faults {detail ""}} {
   upvar failures failures
   if {[llength $faults]} {
     incr failures
-    puts "FAIL $rule: [llength $faults] faults, first: [lrange $faults 0 4]"
+    puts "FAIL $rule: [llength $faults] faults, first: [lrange $faults 0 4] $detail"
     if {[info exists ::env(MSQ_CHECK_VERBOSE)]} { puts [join $faults \n] }
   } else {
     puts "pass $rule $detail"
@@ -106,7 +106,7 @@ verdict bank_orientation $faults
 
 # CHANNELS AND SPINE
 # Channels between bank columns of at most 12 um, columns flush with the
-# west and east edges, and a spine of at least 39 um between the rows. No
+# west and east edges, and a spine of at least 59 um between the rows. No
 # cell on the net of a north or south pin above a bank stands in a channel
 # beside a bank row, since that pin's wire would have to cross the bank
 # sideways.
@@ -124,7 +124,7 @@ if {$banks_found} {
     lappend faults "bank columns do not reach the west and east edges"
   }
   set spine [microns [expr {[[$bank(0) getBBox] yMin] - [[$bank(4) getBBox] yMax]}]]
-  if {$spine < 39.0} {
+  if {$spine < 59.0} {
     lappend faults [format "spine of %.2f um" $spine]
   }
   set spine_lo [[$bank(4) getBBox] yMax]
@@ -316,42 +316,111 @@ verdict routing_layers $faults
 # An exclusive region at the spine centre that holds every cell that
 # synthesis put in the front-end modules and the flow kept, with every member
 # placed inside its box. Buffers that the resizer adds later join no group.
+# The clock tree stage removes the region and keeps its box as a property of
+# the block, so after the tree the members are read from the netlist.
 set faults {}
 set region [$block findRegion msq_front_end]
 set group [$block findGroup msq_front_end]
-if {$region eq "NULL" || $group eq "NULL"} {
-  verdict fence {"no region or group msq_front_end"}
-} else {
+set kept_box [odb::dbStringProperty_find $block msq_front_end_fence]
+set fence_box {}
+set members {}
+if {$region ne "NULL" && $group ne "NULL"} {
   if {[$region getRegionType] ne "EXCLUSIVE"} {
     lappend faults "region is [$region getRegionType]"
   }
   set box [lindex [$region getBoundaries] 0]
-  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  if {abs(([$box xMin] + [$box xMax]) / 2 - $middle) > [ord::microns_to_dbu 1.0]} {
-    lappend faults "fence is off the die centre"
-  }
-  if {$banks_found && ([$box yMin] < $spine_lo || [$box yMax] > $spine_hi)} {
-    lappend faults "fence leaves the spine"
-  }
-  set members {}
+  set fence_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach inst [$group getInsts] {
     dict set members [$inst getName] 1
+  }
+} elseif {$kept_box ne "NULL" && $region eq "NULL"} {
+  set fence_box [$kept_box getValue]
+} else {
+  lappend faults "no region or group msq_front_end, and no fence box kept after the tree"
+}
+if {[llength $fence_box] == 4} {
+  lassign $fence_box fence_x0 fence_y0 fence_x1 fence_y1
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  if {abs(($fence_x0 + $fence_x1) / 2 - $middle) > [ord::microns_to_dbu 1.0]} {
+    lappend faults "fence is off the die centre"
+  }
+  if {$banks_found && ($fence_y0 < $spine_lo || $fence_y1 > $spine_hi)} {
+    lappend faults "fence leaves the spine"
+  }
+  # Legalization after the tree may move a member up to 2 um past the old box.
+  set slack [expr {$region eq "NULL" ? [ord::microns_to_dbu 2.0] : 0}]
+  set kept 0
+  foreach name [fenced_cells $::env(MSQ_NETLIST) $::env(DESIGN_NAME) $::env(MSQ_FENCED_MODULES)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    incr kept
+    if {$region ne "NULL" && ![dict exists $members $name]} {
+      lappend faults "$name is outside the group"
+    }
     if {[$inst isPlaced]} {
       set cell [$inst getBBox]
-      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-        lappend faults "[$inst getName] is placed outside the fence"
+      if {[$cell xMin] < $fence_x0 - $slack || [$cell xMax] > $fence_x1 + $slack || [$cell yMin] < $fence_y0 - $slack || [$cell yMax] > $fence_y1 + $slack} {
+        lappend faults "$name is placed outside the fence"
       }
     }
   }
-  set kept 0
-  foreach name [fenced_cells $::env(MSQ_NETLIST) $::env(DESIGN_NAME) $::env(MSQ_FENCED_MODULES)] {
-    if {[$block findInst $name] eq "NULL"} continue
-    incr kept
-    if {![dict exists $members $name]} {
-      lappend faults "$name is outside the group"
+  verdict fence $faults "($kept cells)"
+} else {
+  verdict fence $faults
+}
+
+# CELL DENSITY BY REGION
+# Standard cells over row area in three parts of the spine: west of the
+# fence, inside it and east of it. At most 45% outside the fence and 50%
+# inside, after the clock tree and repair. Fill cells do not count.
+set faults {}
+set detail {}
+if {$banks_found && [llength $fence_box] == 4} {
+  set parts [list \
+    west [list [$die xMin] $spine_lo $fence_x0 $spine_hi] 0.45 \
+    fence [list $fence_x0 $spine_lo $fence_x1 $spine_hi] 0.50 \
+    east [list $fence_x1 $spine_lo [$die xMax] $spine_hi] 0.45]
+  proc overlap {a b} {
+    set dx [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+    set dy [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+    if {$dx <= 0 || $dy <= 0} { return 0.0 }
+    return [expr {double($dx) * $dy}]
+  }
+  foreach {part box limit} $parts {
+    set row_area($part) 0.0
+    set cell_area($part) 0.0
+  }
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set rect [list [$rbox xMin] [$rbox yMin] [$rbox xMax] [$rbox yMax]]
+    foreach {part box limit} $parts {
+      set row_area($part) [expr {$row_area($part) + [overlap $rect $box]}]
     }
   }
-  verdict fence $faults "($kept cells)"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} continue
+    set cbox [$inst getBBox]
+    set rect [list [$cbox xMin] [$cbox yMin] [$cbox xMax] [$cbox yMax]]
+    foreach {part box limit} $parts {
+      set cell_area($part) [expr {$cell_area($part) + [overlap $rect $box]}]
+    }
+  }
+  foreach {part box limit} $parts {
+    if {$row_area($part) <= 0} {
+      lappend faults "no rows $part"
+      continue
+    }
+    set density [expr {$cell_area($part) / $row_area($part)}]
+    lappend detail [format "%s %.1f%% of %.0f um2" $part [expr {100 * $density}] \
+      [expr {$row_area($part) / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}]]
+    if {$density > $limit} {
+      lappend faults [format "%s at %.1f%%, over %.0f%%" $part [expr {100 * $density}] [expr {100 * $limit}]]
+    }
+  }
+  verdict density $faults "([join $detail {, }])"
+} else {
+  verdict density {"no banks or no fence to measure against"}
 }
 
 if {$failures} {

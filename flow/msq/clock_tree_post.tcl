@@ -61,19 +61,32 @@ global_connect
 # BALANCE
 # The top's registers talk to the banks' registers every cycle, so they are
 # balanced to the banks' leaves: their mean arrival must follow the bank
-# clock pins' by the bank's own mean insertion. Buffers go ahead of the
-# tree's root, or ahead of the bank column buffers, one at a time.
+# clock pins' by the bank's own mean insertion. Both sides are read at the
+# slow corner, the bank's insertion from its slow view, since the session
+# holds both corners and a mean over them would mix early fast arrivals with
+# late slow ones. Buffers go ahead of the tree's root, or ahead of the bank
+# column buffers, one at a time.
+proc view_arc {file type} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+    error "clock balance: no $type arc in $file"
+  }
+  return $value
+}
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
 set_propagated_clock [all_clocks]
 set register_pins [all_registers -clock clk -clock_pins]
 set bank_pins [get_pins -of_objects [get_cells u_bank*] -filter "lib_pin_name == clk"]
-set target $::env(MSQ_BANK_INSERTION)
+set target [expr {([view_arc $::env(BANK_LIB_SLOW) min_clock_tree_path] + [view_arc $::env(BANK_LIB_SLOW) max_clock_tree_path]) / 2}]
 set root_net [$block findNet clknet_trunk_spine]
 for {set stage 0} {$stage < 40} {incr stage} {
   estimate_parasitics -placement
@@ -101,6 +114,36 @@ estimate_parasitics -placement
 # The input and output delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(MSQ_FLOW_SDC)
+
+# TRUNK ROWS CLOSED
+# Repair would legalize the hold buffers of the centre channel's pins into
+# the trunk rows, which carry wires only beside the bank rows. Every free
+# stretch of those rows is blocked before it.
+set trunk_rows {}
+foreach row [$block getRows] {
+  if {[string match trunk_* [$row getName]]} {
+    lappend trunk_rows [$row getBBox]
+  }
+}
+foreach box $trunk_rows {
+  set taken {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+      lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach span [lsort -integer -index 0 $taken] {
+    if {[lindex $span 0] > $x} {
+      odb::dbBlockage_create $block $x [$box yMin] [lindex $span 0] [$box yMax]
+    }
+    set x [expr {max($x, [lindex $span 1])}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbBlockage_create $block $x [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 # REPAIR
 source $::env(MSQ_ROOT)/flow/common/hold_cells.tcl

@@ -3,11 +3,14 @@ set block [ord::get_db_block]
 # FENCE AFTER PLACEMENT
 # The fence goes once the front end is placed. The tree's root comes down at
 # the spine's centre, and the legalizer keeps every cell outside a group out
-# of its region, the clock buffers too.
+# of its region, the clock buffers too. Its box stays as a property of the
+# block for the floorplan check.
 set region [$block findRegion msq_front_end]
 if {$region eq "NULL"} {
   error "clock tree: no front-end fence"
 }
+set box [lindex [$region getBoundaries] 0]
+odb::dbStringProperty_create $block msq_front_end_fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 foreach group [$region getGroups] {
   odb::dbGroup_destroy $group
 }

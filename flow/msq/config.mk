@@ -74,7 +74,9 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_TAPCELL_TCL = $(MSQ_FLOW)/tapcell.tcl
 export POST_MACRO_PLACE_TCL = $(MSQ_FLOW)/fence.tcl
-export MSQ_FENCE_UTILIZATION = 0.5
+# The fence is sized below the 50% that its cells may reach after the tree and
+# repair, which add buffers inside it once it is removed.
+export MSQ_FENCE_UTILIZATION = 0.47
 
 export PDN_TCL = $(MSQ_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(MSQ_FLOW)/pins.tcl
@@ -83,7 +85,9 @@ export POST_PDN_TCL = $(MSQ_FLOW)/pins.tcl
 # The placer's congestion estimate counts the banks' blocked layers as
 # overflow over most of the die, so routability mode only costs time here.
 # The spine's congestion is judged by global routing instead.
-export PLACE_DENSITY = 0.75
+# The target density is the spine's density target outside the fence, so that
+# no part of the spine is packed far above its average.
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -106,8 +110,6 @@ export SKIP_REPORT_METRICS = 1
 # and the port budgets count from the mean arrival once it is.
 export MSQ_FLOW_SDC           = $(MSQ_ROOT)/constraints/msq_func.sdc
 export PRE_CTS_TCL            = $(MSQ_FLOW)/clock_tree_pre.tcl
-# The bank's mean insertion from its clock pin to its leaves at SS (168 to 199 ps in bank r6)
-export MSQ_BANK_INSERTION     = 184
 export POST_CTS_TCL           = $(MSQ_FLOW)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL

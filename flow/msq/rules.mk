@@ -12,16 +12,18 @@ TOP_FLOW    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(CURDIR)/flow/msq/config.mk WORK_HOME=$(TOP_WORK) \
               NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(ASAP7_DONT_USE)' BANK_RESULTS=$(TOP_BANK_VIEWS) $(TOP_FLOW_ARGS)
 
-top_stale = $(call stage_stale,$(TOP_RESULTS),$(1),$(2))
+top_stale = $(call stage_stale,$(TOP_RESULTS),$(1),$(2),$(3))
+top_setting = $(shell grep -E '^export ($(1)) ' flow/msq/config.mk | tr -s ' ')
 
 .PHONY: top-stale
 top-stale:
 	$(call top_stale,2_1_floorplan,flow/msq/scan_swap.tcl flow/msq/fastroute.tcl)
-	$(call top_stale,2_2_floorplan_macro,flow/msq/macro_place.tcl flow/msq/fence.tcl flow/msq/fenced_instances.tcl)
+	$(call top_stale,2_2_floorplan_macro,flow/msq/macro_place.tcl flow/msq/fence.tcl flow/msq/fenced_instances.tcl,\
+	  $(call top_setting,MSQ_FENCE_UTILIZATION))
 	$(call top_stale,2_3_floorplan_tapcell,flow/msq/tapcell.tcl)
 	$(call top_stale,2_4_floorplan_pdn,flow/msq/pdn.tcl flow/msq/pins.tcl flow/msq/pdn_thin.tcl)
 	$(call top_stale,3_3_place_gp,flow/msq/pre_global_place.tcl flow/msq/global_place.tcl flow/msq/scan_stitch.tcl \
-	  flow/common/check_constraints.tcl)
+	  flow/common/check_constraints.tcl,$(call top_setting,PLACE_DENSITY))
 	$(call top_stale,3_5_place_dp,flow/msq/detail_place.tcl)
 	$(call top_stale,4_1_cts,flow/msq/clock_tree_pre.tcl flow/msq/clock_tree_post.tcl flow/msq/scan_reorder.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
 	$(call top_stale,5_1_grt,flow/msq/global_route_pre.tcl)
@@ -147,3 +149,11 @@ top-pin-order-test:
 	  MSQ_PIN_ORDER=$(TOP_WORK)/bad_array_pins.csv RUN_LOG_NAME_STEM=pin_order_bad > $(TOP_WORK)/pin_order_bad.log 2>&1
 	test ! -e $(TOP_WORK)/bad_array_pins.csv
 	grep '^FAIL' $(TOP_WORK)/pin_order_bad.log | diff - $(TOP_PIN_BAD)/expected.txt
+
+# Guide use over the spine, by layer, and its map, from a globally routed stage (default 5_1_grt)
+.PHONY: top-guide-map
+top-guide-map:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/guides.tcl MSQ_STAGE=$(or $(MSQ_STAGE),5_1_grt) \
+	  MSQ_GUIDES=$(TOP_WORK)/guides.txt RUN_LOG_NAME_STEM=guides
+	$(PYTHON_EXE) flow/common/guide_map.py $(TOP_WORK)/guides.txt $(TOP_WORK)/guide_map.png $(TOP_WORK)/guide_map.txt
+	cat $(TOP_WORK)/guide_map.txt

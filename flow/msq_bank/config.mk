@@ -27,7 +27,7 @@ export LAYER_PARASITICS_FILE = $(MSQ_ROOT)/flow/common/wire_rc.tcl
 # FLOORPLAN
 
 export MSQ_UTILIZATION     = 52
-export MSQ_WIDTH_EXCESS    = 11
+export MSQ_WIDTH_EXCESS    = 23.3
 export PRE_FLOORPLAN_TCL   = $(MSQ_ROOT)/flow/msq_bank/outline.tcl
 export IO_CONSTRAINTS      = $(MSQ_ROOT)/flow/msq_bank/pins.tcl
 export MACRO_PLACEMENT_TCL = $(MSQ_ROOT)/flow/msq_bank/macros.tcl

@@ -51,7 +51,7 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - clock tree, CUGR global route, detailed route stopped in iteration 0
      - -11.1 (after the tree, placement parasitics)
      - 
-     - +10.0 at the 10 ps margin (589 hold buffers)
+     - +10.0 at the 10 ps margin (4,338 hold buffers; the log's 589 counts only the repair's last pass)
      - 52,667 (CUGR)
      - stopped: a pin 16 nm from the west edge
      - 
@@ -63,3 +63,19 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - 40,880 (CUGR); 48,325 with every via stack
      - see r7
      - 
+   * - r8 trial A, floorplan revision 1 with a 59.94 um spine, r7 netlist
+     - clock tree (bank views from the bank's tree), CUGR global route
+     - +10.0 (repair's last line, placement parasitics)
+     -
+     - +10.0 at the 10 ps margin (3,708 hold buffers)
+     - 3,836 (CUGR, on the run with placement-only bank views)
+     -
+     - 8,748
+   * - r8 trial B, 63.99 um spine, fence at 47%, slow-corner balance, r7 netlist
+     - clock tree, CUGR global route
+     - +18.3 (repair's last line, placement parasitics)
+     -
+     - +10.0 at the 10 ps margin (1,751 hold buffers)
+     - 1,758 (CUGR)
+     -
+     - 8,544

@@ -79,4 +79,16 @@ foreach bpin [[$block findBTerm VSS] getBPins] {
 set group [$block findGroup msq_front_end]
 $group removeInst [lindex [$group getInsts] 0]
 
+# Every spine cell east of the fence mirrored to the west, which then holds both halves
+set fence [lindex [[$block findRegion msq_front_end] getBoundaries] 0]
+set axis [expr {[[[$block findInst u_bank0] getBBox] xMin] + [[[$block findInst u_bank3] getBBox] xMax]}]
+set spine_lo [[[$block findInst u_bank4] getBBox] yMax]
+set spine_hi [[[$block findInst u_bank0] getBBox] yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$fence xMax] || [$box yMin] < $spine_lo || [$box yMax] > $spine_hi} continue
+  $inst setLocation [expr {$axis - [$box xMax]}] [$box yMin]
+}
+
 write_db $::env(MSQ_BAD_ODB)
