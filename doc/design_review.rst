@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. A second
-set of cases came from a later reading of the plan. Every case below held
+set of cases came from a later reading of the plan. A third set, R10 to
+R15, came from working cases through the floorplan's revision after the
+top's first detailed route (runs/msq r7). Every case below held
 against the plan as it then stood, and the plan was changed. The last column
 names the testbench run or flow run that covers the case; a run of
 ``msq_tb`` is named by its plusargs.
@@ -56,10 +58,17 @@ names the testbench run or flow run that covers the case; a run of
        pins, and the cut between columns 0 and 1 needs about 580 horizontal
        wires against about 490 usable tracks.
      - Spine sized from its busiest cut, about 40 um. Banks wider than tall.
-       West pins on M4 and M6.
+       West pins on M4 and M6. The top's placement and first detailed
+       route (runs/msq r5, r7) showed that the cut does not bind: it used
+       35% of its tracks, while the cells filled 75% of the spine outside
+       the fence and routing stopped at 54,661 violations on the spine's M2
+       to M4 and M6. The spine is now sized by its cells (R10), 63.99 um,
+       and the cut is checked against it.
      - trial global routes of ``msq`` (runs/msq r3, r5): 778 to 870 nets
-       cross the cut, 26 to 46% of the spine's M2, M4 and M6 tracks; the
-       overflow lies over the banks, a separate fault that is still open
+       cross the cut, 26 to 46% of the spine's M2, M4 and M6 tracks; trial B
+       of runs/msq r8: 13%, 35% and 13% of them at the cut; the overflow
+       over the banks came down to 523 M7 shorts in r7's detailed route
+       (R13)
    * - R6
      - moderate
      - With three loads for two outer products, each load costs a front-end
@@ -126,3 +135,71 @@ names the testbench run or flow run that covers the case; a run of
        it and ignores ``arr_wb_*`` in reset, so every result from before the
        reset is discarded.
      - ``+test=core_reset`` (one-cycle pulse, array stand-in not reset)
+   * - R10
+     - serious
+     - The 45% spine target was set over the whole spine, while r7 failed
+       outside the front-end fence (75% there, 65% over the whole spine). At
+       r7's spread the parts outside the fence would reach about 49% on the
+       new outline. Nor does 45% follow from the one clean reference, the
+       bank at 50% with no nets passing through it.
+     - A target for each part: at most 45% outside the fence and 50% inside,
+       measured by the floorplan check on the placed top, with the placer's
+       density set to match. The r7 netlist is placed and globally routed on
+       the new outline before the bank is run again, and the bank's width
+       excess grows if a part misses or CUGR overflows.
+     - the trial of runs/msq r8 (placement, clock tree, repair and CUGR
+       global route of the r7 netlist, bank views from the bank's clock tree
+       stage): trial A, width excess 21.3 um and fence at 42%, fails the
+       ``density`` rule at 46.3% west and 45.3% east; trial B, 23.3 um and
+       47%, passes at 40.8%, 46.0% and 39.4% with a CUGR overflow of 1,758;
+       the rule fails on the bad floorplan, whose spine cells east of the
+       fence are mirrored into the west (``make top-check-test``)
+   * - R11
+     - serious
+     - Six store-row clock-gate enables missed setup by 22.9 ps in r7, since
+       each row's one gate drives 512 flops under all four columns and sits
+       early in the tree. The wider spine stretches that span by 12 to 22 um,
+       about 7 to 13 ps more. Timing the enable against the gate's early
+       clock only shows the miss.
+     - One gate for each row and column, among its flops, with the row's
+       enable registered a cycle early beside its gates (the row is known at
+       issue, five cycles ahead). Gated subtrees balanced with the ungated
+       leaves.
+     - setup after the clock tree at SS with no clock-gate enable failing
+       (runs/msq r9); ``+test=backpressure``, ``+test=mix2`` and
+       ``+test=interlock`` on the changed RTL
+   * - R12
+     - moderate
+     - The longest top clock branch was still quoted at its length on the
+       first outline. On the new one it is about 243 um to a bank clock pin,
+       and the top's farthest registers, the load beats that were the latest
+       leaves in r7, sit about 280 um from the pin.
+     - Lengths restated. The skew fix is sized on the registers at the
+       spine's west end.
+     - flat insertion and skew of the routed top at SS and FF,
+       ``scripts/clock_insertion.sh`` (runs/flat r3)
+   * - R13
+     - minor
+     - M7 over a bank was quoted as about 1,170 tracks for 640 nets. The
+       supply straps take about 170, which leaves about 1,000 (64% used),
+       close to the 69% to 71% at which r7 left 523 M7 shorts.
+     - The free tracks are quoted, not the raw count.
+     - detailed route of ``msq`` with no M7 violation over the banks after
+       the ECO stage (runs/msq r9)
+   * - R14
+     - minor
+     - Request and slice wires were said to grow by 9 um. At the far columns
+       they grow by 22 to 33 um.
+     - Corrected: about 20 ps, against 523 ps and 829 ps of placed slack.
+     - top and flat setup at SS with extracted parasitics (runs/msq r9,
+       runs/flat r3)
+   * - R15
+     - minor
+     - The outline goals had no headroom. The derived bank (3,995 um2) and
+       die (55,720 um2) sat within rounding of 4,000 and 56,000 um2, so one
+       more row pair or column step breaks them.
+     - Goals from the derived outlines with the rounding of whole columns
+       and row pairs and one step of spine growth: 4,050 um2 for the bank,
+       57,500 um2 for the die. No requirement changes.
+     - sign-off's ``die_area_um2`` at each level against its goal
+       (runs/msq_bank r8, runs/msq r9)

@@ -308,12 +308,59 @@ that every bank's pins face the spine. Column c holds ``u_bank(c)`` and
 - Banks route on M1 to M6 and have their supply pins on M6 straps. The top
   routes on M1 to M7 and builds its mesh on M8 and M9.
 
-The spine height follows from its busiest horizontal cut, between columns 0
-and 1: load data for columns 1 to 3 (384 wires), the instruction word (64),
-requests to two banks (about 64) and column 0's A outputs (64), about 580
-wires plus the top's own nets. 40 um gives 833 M4 and 625 M6 tracks.
+The spine is sized by the cells it holds. The first outline sized it by its
+busiest horizontal cut, about 40 um, and its die goal of 48,600 um2 came
+from that spine. The top's placement and first detailed route on that
+outline (runs/msq r5, r7) showed that the cut does not bind: the cut used
+35% of its tracks, while the top's cells filled 75% of the spine outside the
+front-end fence and routing stopped near 54,000 violations on the spine's M2
+to M4 and M6. The outline keeps its structure and changes the bank's
+aspect, which sets the spine's height (section Spine height).
 
-Sizes are derived from the first synthesis in the section Sizes below.
+Cell density
+^^^^^^^^^^^^
+
+The top's standard cells are held to a density in each part of the spine
+after the clock tree and repair. The floorplan check
+(``flow/msq/check_floorplan.tcl``, rule ``density``) measures it on the
+placed database as cell area over row area, fill cells aside, west of the
+fence, inside it and east of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part of the spine
+     - density, at most
+     - placed (trial B)
+     - after the tree and repair (trial B)
+   * - west of the front-end fence
+     - 45%
+     - 38.2%
+     - 40.8%
+   * - inside the fence
+     - 50%
+     - 44.4%
+     - 46.0%
+   * - east of the fence
+     - 45%
+     - 37.1%
+     - 39.4%
+
+The targets do not follow from one clean point. The bank routed clean with
+its cells at about 50% of its core less its macros, but no net passes
+through a bank, and the spine carries every horizontal wire of the top. The
+trial on the new outline tests them (runs/msq r8, section Spine height), and
+the measured columns are its second outline, trial B. Two settings of the
+flow follow from the targets:
+
+- The front-end fence is sized at 47% utilization before the tree
+  (``MSQ_FENCE_UTILIZATION``, 0.5 on the first outline and 0.42 in trial A).
+  The fence is removed at the clock tree, and the tree and repair then add
+  buffers inside its box, so it starts below its 50% target.
+- The placer's target density is 0.45 (``PLACE_DENSITY``, 0.75 on the first
+  outline), the target outside the fence. At 0.75 the placer packs cells
+  locally far above the spine's average.
 
 Sizes
 ^^^^^
@@ -348,20 +395,51 @@ output register (4,096 flops), the crossbar and array port registers
 load buffer (2,048), and an inverter after most flops, since the scan-ready
 flop has only an inverted output.
 
-The bank outline follows from its synthesized area at 52% utilization, kept
-11 um wider than tall as the spine's cut requires: 68.69 x 57.78 um, against
-84 x 73 um in the first estimate. The die then follows from the banks:
+The bank outline follows from its synthesized area at 52% utilization, with
+the width a fixed amount above the height, because the bank's aspect sets
+the spine (section Spine height). The bank's synthesis gives 1,514.6 um2 of
+standard cells and 468.2 um2 for its two macros, so its core is (1,514.6 +
+468.2) / 0.52 = 3,813 um2. With the width 23.3 um above the height
+(``MSQ_WIDTH_EXCESS``) this is 74.5 x 51.2 um. A 0.54 um margin on each
+side, rounded up to whole 0.432 um columns and 0.54 um row pairs, makes a
+die of 75.6 x 52.38 um (175 columns and 97 row pairs, 3,959.9 um2) around a
+core of 74.5 x 51.3 um, which the bank's floorplan check reads as 52.4%
+utilization. The first outline, 11 um wider than tall, was 68.688 x 57.780
+um (3,968.8 um2), against 84 x 73 um in the first estimate. The die then
+follows from the banks:
 
 - Bank columns stand on a pitch of the bank width plus a channel, rounded
   down to 0.432 um (the common multiple of the site and the M3 and M5
   pitches, so the banks' pins stay on the top's tracks). With channels of at
-  most 12 um this gives a pitch of 80.352 um and channels of 11.664 um.
-- The die width is three pitches and a bank, 309.744 um, and the 2:1 outline
-  makes it 154.980 um high.
-- The spine takes what the two bank rows leave, 39.42 um, close to the 40 um
-  that its busiest cut needs.
+  most 12 um this gives int((75.6 + 12) / 0.432) x 0.432 = 87.264 um and
+  channels of 87.264 - 75.6 = 11.664 um.
+- The die width is three pitches and a bank, 3 x 87.264 + 75.6 = 337.392
+  um.
+- The spine takes half the width less two bank heights, 168.696 - 104.76 =
+  63.936 um, rounded to whole 0.27 um rows: 63.99 um (237 rows). The die is
+  2 x 52.38 + 63.99 = 168.75 um high.
 
-The die area is 48,004 um2 (309.744 x 154.980 um).
+The die area is 56,935 um2 (337.392 x 168.75 um), against 48,004 um2
+(309.744 x 154.980 um, spine 39.42 um) on the first outline.
+
+The outline goals are 4,050 um2 for the bank and 57,500 um2 for the die.
+They were set from the outline of the first trial (trial A in section Spine
+height: width excess 21.3 um, bank 3,995.4 um2, die 55,720 um2) with the
+rounding of whole columns and row pairs and one step of spine growth, and
+the committed outline uses that step.
+
+- One more row pair takes the bank to 75.6 x 52.92 = 4,000.8 um2, one more
+  column to 76.032 x 52.38 = 3,982.6 um2.
+- A width excess of 22 um gives a spine of 62.1 um and a die of 56,371 um2.
+  At 23 um the die is 56,935 um2, but the bank is still one row pair higher
+  and the spine is 62.91 um. From about 23.05 to 23.35 um the bank rounds to
+  75.6 x 52.38 um on the same die, and the spine reaches 63.99 um, the
+  largest inside the goal. Beyond that the bank widens to 76.032 um (176
+  columns), and at 23.5 um the die is 339.12 x 169.56 um, 57,501 um2, just
+  over the goal.
+
+No requirement changes with the goals: 2:1, long side north, partitions at
+52% and channels of at most 12 um.
 
 Top-level sizes
 ^^^^^^^^^^^^^^^
@@ -387,55 +465,150 @@ the whole rows left between the two bank rows.
      - value
      - from
    * - bank outline w x h
-     - 68.688 x 57.780 um
-     - bank cells and macros at 52%, w - h = 10.9 um
+     - 75.600 x 52.380 um
+     - bank cells and macros at 52%, w - h = 23.22 um
    * - column pitch p
-     - 80.352 um (186 x 0.432)
+     - 87.264 um (202 x 0.432)
      - largest on the grid with p - w <= 12 um
    * - channel p - w
      - 11.664 um
      -
    * - die W x H
-     - 309.744 x 154.980 um (W/H = 1.9986)
+     - 337.392 x 168.750 um (W/H = 1.9994)
      - W = 3p + w, H nearest W/2 in whole rows
    * - spine s
-     - 39.420 um (146 rows)
+     - 63.990 um (237 rows)
      - H - 2h
    * - die area
-     - 48,004 um2
-     -
+     - 56,935 um2
+     - goal 57,500 um2
    * - banks
-     - 31,750 um2 (66%)
+     - 31,679 um2 (56%)
      -
    * - spine
-     - 12,210 um2
+     - 21,590 um2
      - every cell of the top
    * - channels
-     - 4,044 um2
+     - 3,666 um2
      - wires only, beside the bank rows
-
-The channel width follows from the bank's aspect: 3c = 2s - 4(w - h). A
-12 um channel and a 40 um spine need a bank 11 um wider than tall. A bank
-with less excess leaves a thinner spine, since the channel may not grow
-(this bank, 10.9 um wider than tall, gives 39.4 um).
 
 Spine height
 ^^^^^^^^^^^^
 
-The busiest cut of the spine is between columns 0 and 1. Every west pin's
-net for columns 1 to 3 and the front end crosses it: load data for columns
-1 to 3 (384), the instruction word (64), requests to the two banks of
-column 0 (about 64) and column 0's A outputs (64), about 580 wires before
-the top's own nets. At 39.42 um the spine holds 1,021 M2, 821 M4 and 616 M6
-tracks. The trial global route of the placed top counts 870 nets across
-the cut (289 on M2, 375 on M4, 253 on M6), 35% of those tracks, so the
-spine's height is set by the 2:1 outline, not by its wiring.
+The spine holds every cell of the top. The channels beside the bank rows
+carry wires only: a register placed up a channel pulls its array or store
+wire sideways over a bank, where the banks leave no horizontal layer.
 
-The spine also holds every cell of the top. The channels beside the bank
-rows carry wires only: a register placed up a channel pulls its array or
-store wire sideways over a bank, where the banks leave no horizontal layer.
-The top's 7,985 um2 of cells then fill 75% of the spine outside the
-front-end fence and 55% inside it.
+On the first outline the spine was 39.42 um. As placed on it (runs/msq
+r5), the top's 7,985 um2 of cells (49,367 cells, 13,574 flops) filled 75% of
+it outside the fence and 55% inside, 65% over the whole spine. In r7
+detailed routing ended its second iteration with 54,661 violations, most on
+M2 to M4, where every cell's pins are reached, and on M6, which carries the
+long horizontal runs. M7 over the banks was nearly clean (523 shorts). So
+the spine's height is set by its cells, and the wires across it are checked
+against that height.
+
+The height follows from the bank's aspect. With bank width w, bank height
+h and channel c, the die is W = 3(w + c) + w = 4w + 3c wide and H = 2h + s
+high. The 2:1 rule, H = W / 2 = 2w + 1.5c, then gives:
+
+- s = 2w + 1.5c - 2h = 2(w - h) + 1.5c
+
+The bank's area is fixed by its cells at 52% and the channel by its 12 um
+limit, so the spine grows only with the bank's width excess, by two microns
+for each micron. The first bank, 10.908 um wider than tall, gave 2 x
+10.908 + 1.5 x 11.664 = 39.31 um, 39.42 um in whole rows. The bank is now
+23.22 um wider than tall (23.3 um before its outline is rounded to whole
+columns and row pairs), which gives 2 x 23.22 + 1.5 x 11.664 = 63.94 um,
+63.99 um in whole rows, and a spine of 337.392 x 63.99 = 21,590 um2.
+
+The front end holds about 1,170 um2 of cells after synthesis (9,076 cells),
+and the rest of the top about 6,815 um2 at r5's placed size of 7,985 um2,
+both before the tree and repair. The fence and the density check both count
+the rows between the banks' 1 um halos, 61.83 um of the spine's height. On
+this outline:
+
+- the fence at 47% covers 1,170 / 0.47 = 2,490 um2, a box of 40.28 x 61.83
+  um at the spine centre, in which the check counts 2,512 um2 of rows,
+- the rows outside the fence, 9,206 um2 on each side as the check counts
+  them, hold the other cells at 6,815 / 18,412 = 37.0%,
+- the tree and repair can then grow the cells by 45 / 37.0 = 1.22 outside
+  the fence and by 50 / 46.6 = 1.07 inside it (1,170 over 2,512 um2), 22%
+  and 7%, before either part reaches its target.
+
+The trial of this outline (runs/msq r8) placed the r7 netlist, built its
+clock tree, repaired it and routed it globally with CUGR, against views of
+the bank taken from the bank's clock tree stage on its new outline, before
+the bank was run again. Its figures rest on placement parasitics and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - trial A
+     - trial B
+   * - width excess
+     - 21.3 um
+     - 23.3 um
+   * - bank
+     - 74.736 x 53.46 um
+     - 75.6 x 52.38 um
+   * - die
+     - 333.936 x 166.86 um
+     - 337.392 x 168.75 um
+   * - spine
+     - 59.94 um
+     - 63.99 um
+   * - fence utilization
+     - 42%
+     - 47%
+   * - density after the tree and repair (west, fence, east)
+     - 46.3%, 41.5%, 45.3%
+     - 40.8%, 46.0%, 39.4%
+   * - floorplan check, ``density``
+     - fails
+     - passes
+
+Trial A missed 45% on both sides of the fence while the fence stood at
+41.5%, so the width excess grew to 23.3 um, the largest spine inside the die
+goal (section Sizes), and the fence went to 47%, which moves about 300 um2
+of rows to the parts outside it. Trial B, on the committed settings, placed
+the cells at 38.2% west of the fence, 44.4% inside it and 37.1% east of it.
+After the tree and repair every part kept 4.0 to 5.6 points below its
+target. The cells grew by about 7% outside the fence and 4% inside it,
+within the growth derived above.
+
+CUGR ended trial B with a total overflow of 1,758, against 40,880 in r7. Its
+hot spots lie in the spine's middle third, around the fence and along the
+spine's edges under the centre columns, mostly on M4. Both ends of the spine
+are cool. The width excess cannot grow further inside the die goal, so the
+bank goes to sign-off on this outline (runs/msq_bank r8) and the top is
+routed in detail on it (runs/msq r9).
+
+The busiest cut of the spine is still between columns 0 and 1. Every west
+pin's net for columns 1 to 3 and the front end crosses it: load data for
+columns 1 to 3 (384), the instruction word (64), requests to the two banks
+of column 0 (about 64) and column 0's A outputs (64), about 580 wires
+before the top's own nets. At 39.42 um the trial global route of the placed
+top counted 870 nets across it (289 on M2, 375 on M4, 253 on M6), 35% of
+the 1,021 M2, 821 M4 and 616 M6 tracks. At 63.99 um the spine holds about
+1,660 M2 (seven a row), 1,330 M4 and 1,000 M6 tracks, so the same nets take
+under a quarter of them. In trial B the routing guides across the cut (x =
+81.43 um, in the first channel) took 13% of the M2, 35% of the M4 and 13%
+of the M6 tracks. The instruction and load pins at the west end have about
+2,330 M4 and M6 tracks.
+
+Other ways to a larger spine were weighed and set aside:
+
+- A full-height region at the west end for the front end and the load
+  buffer. The die grows to about 61,000 um2, and the select loop and the
+  request registers leave the centre.
+- Top cells in the channels. The channels would no longer carry wires only,
+  and a register up a channel pulls its array wire sideways over a bank.
+- Shallower store or load buffers. They cut the throughput that the
+  specification gives.
 
 Array wires over the banks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -443,7 +616,8 @@ Array wires over the banks
 Over a bank the abstract blocks M1 to M6, so the array and store wires
 cross the bank rows on M7 alone, straight from their pins to the spine. The
 pins keep the order of their registers along the spine, so no wire needs a
-jog over a bank.
+jog over a bank. Each crosses a bank row 5.4 um shorter than on the first
+outline (52.38 against 57.78 um).
 
 .. list-table::
    :header-rows: 1
@@ -454,21 +628,27 @@ jog over a bank.
      - 640
    * - A elements, tags and valids above the centre channel
      - 100
-   * - M7 tracks over one bank (68.688 um at 0.064 um)
-     - 1,073
+   * - M7 tracks over one bank (75.6 um at 0.064 um)
+     - 1,181
    * - of those, clear of the M7 supply straps and their keep-out
-     - 907 to 931
+     - about 1,010
    * - use of the free M7 tracks over a bank
-     - 69% to 71%
+     - 63%
    * - store nets below each column (south row)
      - 128 (130 under column 1)
 
-The wires fit. The global router is what decides whether the top routes,
-though, and FastRoute does not see this: where M6 is blocked under it and
-M7 is the top routing layer, it takes M7 as blocked too, so it counted no
-M7 track over any bank and sent the array wires over the banks on M3 and
-M5 (runs/msq r5). With M8 added to its range it still left only 3 or 4 of
-the 9 M7 tracks in each 0.57 um cell over a bank, against about 5 wires. It
+The straps take about 170 of the tracks over a bank (14 straps at 5.4 um
+spacing), so the use is counted against the free tracks. On the first
+outline the array wires took 69% to 71% of them, and r7's detailed route
+left 523 shorts on M7 over the north bank row. The route on this outline
+must leave no M7 violation over the banks after the ECO stage.
+
+The global router is what decides whether the top routes, though, and
+FastRoute does not see the M7 tracks: where M6 is blocked under it and M7
+is the top routing layer, it takes M7 as blocked too, so it counted no M7
+track over any bank and sent the array wires over the banks on M3 and M5
+(runs/msq r5). With M8 added to its range it still left only 3 or 4 of the
+9 M7 tracks in each 0.57 um cell over a bank, against about 5 wires. It
 also skips the supply via stacks in the spine when it counts tracks. CUGR
 reads both as they are, so the top is routed globally with CUGR.
 
@@ -478,20 +658,54 @@ Clock insertion by level
 The cap of 595 ps from ``clk`` to every flop and macro clock pin is shared
 as 280 ps in the top, from ``clk`` to the bank clock pins, 220 ps inside a
 bank, and 95 ps of margin. The longest top branch runs from ``clk`` at the
-north centre down the centre channel to the spine centre (77.5 um), then
-along the spine to the clock pin of column 0 or 3 (120.5 um) and out to the
-bank edge (19.7 um): 218 um in all. At about 0.6 ps/um for a repeated M5
-clock wire and five BUFx12 stages this is near 180 ps, within the 280 ps.
+north centre down the centre channel to the spine centre (52.38 + 32.0 =
+84.4 um), then along the spine to the clock pin of column 0 or 3 (168.696 -
+37.8 = 130.9 um) and out to the bank edge (32.0 um): 247 um in all. At
+about 0.6 ps/um for a repeated M5 clock wire and five BUFx12 stages this is
+near 200 ps, within the 280 ps. In trial B the bank clock pins' mean
+arrival was 223.5 ps at SS after balancing.
+
+Across both levels trial B measured an insertion of 294.8 to 386.0 ps at
+SS, with 91.2 ps of skew, and 179.8 to 265.5 ps at FF, with 85.7 ps of skew
+(``scripts/clock_insertion.sh``, the top after its tree with placement
+parasitics and the bank from its tree stage). The first outline's estimate
+after the tree was 472.8 ps at SS (runs/flat r2).
+
 The top's own registers talk to the banks' registers every cycle, so they
 are balanced to the banks' leaves rather than to the bank clock pins. The
 tree is built for the top's registers and clock gates alone. The banks'
 clock pins are then fed from the trunk through one buffer under each bank
 column, and buffers are added ahead of the tree's root or ahead of the
 column buffers until the registers' mean arrival follows the bank pins' by
-the bank's own mean insertion, 184 ps. Two rows in the middle of the
+the bank's own mean insertion, within 6 ps. Both sides are read at the slow
+corner, and the bank's mean insertion is the mean of the shortest and the
+longest clock path in the bank's slow view, (125.2 + 160.1) / 2 = 150.4 ps
+for the routed bank on this outline. A mean over both corners would mix
+early fast arrivals with late slow ones. Two rows in the middle of the
 centre channel's north half take the trunk's first buffer, so the wire
 from the pin is cut in two, and a second buffer at the top of the spine
 drives the tree.
+
+In trial B the balancing ended with the registers 154.6 ps behind the bank
+clock pins (378.0 ps at the registers), and hold repair then placed
+1,751 buffers, against 3,708 in trial A, whose balancing averaged both
+corners.
+
+The top's farthest registers are at the spine's west end, about 285 um from
+the pin (84.4 um down, 168.7 um along the spine and 32.0 um across it). The
+load beat registers there were the latest leaves in r7: their gated
+subtrees arrived up to 119 ps after the top's other registers, flat skew
+reached 148 ps at SS, and hold repair needed 4,172 buffers. Six store-row
+clock-gate enables also missed setup by 22.9 ps, because each row's one gate
+drove 512 flops under all four columns and so sat early in the tree. The
+larger outline stretches that span by 14 to 26 um, about 8 to 16 ps more. So
+each store row and each load beat has one gate per column, placed among its
+128 flops, and a store row's enable is registered one cycle early beside
+its gates (the row to be written is known at issue, five cycles ahead). The
+subtrees behind the gates are balanced with the ungated leaves, and the
+skew fix is sized on the registers at the west end. Skew is measured after
+the tree and before routing, and a top with more than 100 ps is not
+routed.
 
 IR drop by level
 ^^^^^^^^^^^^^^^^
@@ -504,6 +718,11 @@ each level has 10.5 mV. The top's straps are M7 (0.544 um, 10.8 um pitch
 for each supply), M8 (1.6 um, 10.8 um) and M9 (1.6 um, 21.6 um). Each M7
 strap crosses every M6 strap pin of a bank, so a bank is fed at about 65
 points for each supply.
+
+On the first outline the bank's sign-off run measured 1.28% on VDD and
+1.15% on VSS (runs/msq_bank r7). Its rows are now about 7 um longer and its
+core 5.4 um lower, so its drop is measured again. The figure for this
+outline comes from the bank's sign-off run on it (runs/msq_bank r8).
 
 In the spine the rails meet a via stack to the M7 straps of their supply
 every 21.6 um rather than every 10.8 um: each stack's pads on M3 to M6 cut
@@ -530,10 +749,14 @@ Seen from the top, whose registers are balanced to the same leaves:
   register, setup included.
 
 The longest request wire runs from the request register at the spine
-centre to the far end of column 0 or 3, about 150 um, and the longest slice
-wire the same distance back. In the placed top, on early views of the
-bank, the worst request path keeps 523 ps of slack and the worst slice path
-829 ps.
+centre to the far end of column 0 or 3, about 150 um on the first outline,
+and the longest slice wire the same distance back. In the placed top of
+that outline, on early views of the bank, the worst request path kept
+523 ps of slack and the worst slice path 829 ps. On this outline the wider
+columns and the deeper spine make these wires 26 to 38 um longer at the far
+columns, about 23 ps, well inside both slacks. The top's and the flat
+setup at SS with extracted parasitics check it (runs/msq r9, runs/flat
+r3).
 
 Clock tree and power
 --------------------
@@ -600,9 +823,9 @@ From the 1,067 ps period we take:
   that level's mean arrival, so the two ends can differ by 60 ps.
 
 The remaining 975 ps is split by where the wire is. The spine carries the
-long horizontal wiring, up to about 190 um from its centre to the far
-columns. The bank has only a port buffer and a short wire to its port
-register.
+long wiring, up to about 190 um from its centre to the farthest bank pins
+of columns 0 and 3 (158 um along the spine and 32 um across half of it).
+The bank has only a port buffer and a short wire to its port register.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION AND OUTLINE
-# Cells and macros take 52% of the core, within 3 points, and the bank is 11 um wider than tall, within 0.5 um.
+# Cells and macros take the set utilization of the core, within 3 points, and the bank is wider than tall by the set
+# width excess, within 0.5 um.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
 set faults {}
 if {abs($utilization - $::env(MSQ_UTILIZATION)) > 3.0} {
