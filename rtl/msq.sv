@@ -272,6 +272,7 @@ module msq
   logic [31:0] rd_a_select;
   logic [1:0]  slot_valid;
   logic [17:0] slot_tag;
+  logic        store_valid_next;
   logic        store_valid;
   logic        store_b;
   logic        mova_valid;
@@ -297,6 +298,7 @@ module msq
     .a_select          (rd_a_select),
     .slot_valid        (slot_valid),
     .slot_tag          (slot_tag),
+    .store_valid_next  (store_valid_next),
     .store_valid       (store_valid),
     .store_b           (store_b),
     .mova_valid        (mova_valid),
@@ -403,17 +405,18 @@ module msq
   );
 
   msq_store u_store (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .scan_en       (scan_en),
-    .store_valid   (store_valid),
-    .store_b       (store_b),
-    .row_data      (row_data),
-    .b_data        (b_data),
-    .st_valid      (st_valid),
-    .st_data       (st_data),
-    .st_ready      (st_ready),
-    .credit_return (credit_return)
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .scan_en          (scan_en),
+    .store_valid_next (store_valid_next),
+    .store_valid      (store_valid),
+    .store_b          (store_b),
+    .row_data         (row_data),
+    .b_data           (b_data),
+    .st_valid         (st_valid),
+    .st_data          (st_data),
+    .st_ready         (st_ready),
+    .credit_return    (credit_return)
   );
 
   // BANKS

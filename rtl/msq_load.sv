@@ -57,21 +57,23 @@ module msq_load
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_beat
-    logic         beat_clk;
-    logic [511:0] stored;
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic         beat_clk;
+      logic [127:0] stored;
 
-    msq_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (ld_ready && capture_ptr == 2'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
+      msq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (ld_ready && capture_ptr == 2'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
 
-    always_ff @(posedge beat_clk) begin
-      stored <= ld_data;
+      always_ff @(posedge beat_clk) begin
+        stored <= ld_data[128 * c +: 128];
+      end
+
+      assign beat[i][128 * c +: 128] = stored;
     end
-
-    assign beat[i] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -24,6 +24,7 @@ module msq_req
   // CROSSBAR STAGE
   output logic [1:0]  slot_valid,
   output logic [17:0] slot_tag,
+  output logic        store_valid_next,  // store_valid of the next cycle
   output logic        store_valid,
   output logic        store_b,
   output logic        mova_valid,
@@ -129,6 +130,7 @@ module msq_req
   shadow_t moved [1:5];
   shadow_t carry;
   shadow_t leaving;
+  shadow_t leaving_next;
 
   always_comb begin
     for (int k = 1; k <= 5; k++) begin
@@ -152,9 +154,11 @@ module msq_req
   end
 
   assign leaving = stage[5];
+  assign leaving_next = moved[5];
   assign slot_valid = leaving.mop;
   assign slot_tag = {leaving.fmt, leaving.zero[1], 1'b1, leaving.addr[11:6],
                      leaving.fmt, leaving.zero[0], 1'b0, leaving.addr[5:0]};
+  assign store_valid_next = leaving_next.store;
   assign store_valid = leaving.store;
   assign store_b = leaving.store_b;
   assign mova_valid = leaving.mova;

@@ -57,42 +57,63 @@ module msq_xbar (
   // ARRAY PORT OUTPUT REGISTER
   // A slot's fields load only when it is valid and hold otherwise. Reset
   // closes the gates too, or the edge that clears a valid bit would still
-  // load its slot.
-  logic [1:0] slot_clk;
-  logic       b_clk;
-
+  // load its slot. Each column's bits have their own gate, and a slot's A
+  // element and tag, whose pins sit over the centre channel, have another.
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic [511:0] acc_out;
-    logic [31:0]  a_out;
-    logic [8:0]   tag_out;
+    logic        a_tag_clk;
+    logic [31:0] a_out;
+    logic [8:0]  tag_out;
 
-    msq_clock_gate u_gate (
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic         acc_clk;
+      logic [127:0] acc_out;
+
+      msq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_valid[s] & ~core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (acc_clk)
+      );
+
+      always_ff @(posedge acc_clk) begin
+        acc_out <= xbar_acc[512 * s + 128 * c +: 128];
+      end
+
+      assign arr_rd_acc[512 * s + 128 * c +: 128] = acc_out;
+    end
+
+    msq_clock_gate u_a_tag_gate (
       .clk         (clk),
       .enable      (slot_valid[s] & ~core_reset),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk[s])
+      .gated_clk   (a_tag_clk)
     );
 
-    always_ff @(posedge slot_clk[s]) begin
-      acc_out <= xbar_acc[512 * s +: 512];
+    always_ff @(posedge a_tag_clk) begin
       a_out <= xbar_a[32 * s +: 32];
       tag_out <= slot_tag[9 * s +: 9];
     end
 
-    assign arr_rd_acc[512 * s +: 512] = acc_out;
     assign arr_rd_a[32 * s +: 32] = a_out;
     assign arr_rd_tag[9 * s +: 9] = tag_out;
   end
 
-  msq_clock_gate u_b_gate (
-    .clk         (clk),
-    .enable      ((slot_valid != 2'b00) & ~core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (b_clk)
-  );
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic         b_clk;
+    logic [127:0] b_out;
 
-  always_ff @(posedge b_clk) begin
-    arr_rd_b <= xbar_b;
+    msq_clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      ((slot_valid != 2'b00) & ~core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (b_clk)
+    );
+
+    always_ff @(posedge b_clk) begin
+      b_out <= xbar_b[128 * c +: 128];
+    end
+
+    assign arr_rd_b[128 * c +: 128] = b_out;
   end
 
   always_ff @(posedge clk) begin
