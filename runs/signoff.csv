@@ -1,15 +1,15 @@
 name,figure,value
 msq_bank,bench_issue_to_array_cycles,6
 msq_bank,bench_rows_per_cycle,2
-msq_bank,cell_area_um2,1688.98
-msq_bank,core_area_um2,3833.37
-msq_bank,die_area_um2,3968.79
+msq_bank,cell_area_um2,1688.19
+msq_bank,core_area_um2,3822.88
+msq_bank,die_area_um2,3959.93
 msq_bank,excepted_endpoints,0
 msq_bank,exceptions,2
-msq_bank,hold_slack_ns,0.005054
+msq_bank,hold_slack_ns,0.006258
 msq_bank,period_ns,1.067
-msq_bank,power_mw,17.3655
-msq_bank,setup_slack_ns,0.025035
+msq_bank,power_mw,17.3446
+msq_bank,setup_slack_ns,0.022679
 msq_bank,synth_cells,7345
 msq_bank,timed_endpoints,11856
-msq_bank,wire_length_um,95126.9
+msq_bank,wire_length_um,94646.7

@@ -64,5 +64,5 @@ reason = "the flow swaps every flop for its scan twin, stitches four chains afte
 # The top feeds the bank where its M7 straps cross the M6 strap pins. These points are for a bank in column 0,
 # printed by flow/msq_bank/power_sources.tcl from the placed database; rerun it when the outline changes.
 [power]
-sources.VDD = [["M6", 6.272, 1.437], ["M6", 6.272, 6.837], ["M6", 6.272, 12.237], ["M6", 6.272, 17.637], ["M6", 6.272, 23.037], ["M6", 6.272, 28.437], ["M6", 6.272, 33.837], ["M6", 6.272, 39.237], ["M6", 6.272, 44.637], ["M6", 6.272, 50.037], ["M6", 6.272, 55.437], ["M6", 17.072, 1.437], ["M6", 17.072, 6.837], ["M6", 17.072, 12.237], ["M6", 17.072, 17.637], ["M6", 17.072, 23.037], ["M6", 17.072, 28.437], ["M6", 17.072, 33.837], ["M6", 17.072, 39.237], ["M6", 17.072, 44.637], ["M6", 17.072, 50.037], ["M6", 17.072, 55.437], ["M6", 27.872, 1.437], ["M6", 27.872, 6.837], ["M6", 27.872, 12.237], ["M6", 27.872, 17.637], ["M6", 27.872, 23.037], ["M6", 27.872, 28.437], ["M6", 27.872, 33.837], ["M6", 27.872, 39.237], ["M6", 27.872, 44.637], ["M6", 27.872, 50.037], ["M6", 27.872, 55.437], ["M6", 38.672, 1.437], ["M6", 38.672, 6.837], ["M6", 38.672, 12.237], ["M6", 38.672, 17.637], ["M6", 38.672, 23.037], ["M6", 38.672, 28.437], ["M6", 38.672, 33.837], ["M6", 38.672, 39.237], ["M6", 38.672, 44.637], ["M6", 38.672, 50.037], ["M6", 38.672, 55.437], ["M6", 49.472, 1.437], ["M6", 49.472, 6.837], ["M6", 49.472, 12.237], ["M6", 49.472, 17.637], ["M6", 49.472, 23.037], ["M6", 49.472, 28.437], ["M6", 49.472, 33.837], ["M6", 49.472, 39.237], ["M6", 49.472, 44.637], ["M6", 49.472, 50.037], ["M6", 49.472, 55.437], ["M6", 60.272, 1.437], ["M6", 60.272, 6.837], ["M6", 60.272, 12.237], ["M6", 60.272, 17.637], ["M6", 60.272, 23.037], ["M6", 60.272, 28.437], ["M6", 60.272, 33.837], ["M6", 60.272, 39.237], ["M6", 60.272, 44.637], ["M6", 60.272, 50.037], ["M6", 60.272, 55.437]]
-sources.VSS = [["M6", 7.296, 1.053], ["M6", 7.296, 6.453], ["M6", 7.296, 11.853], ["M6", 7.296, 17.253], ["M6", 7.296, 22.653], ["M6", 7.296, 28.053], ["M6", 7.296, 33.453], ["M6", 7.296, 38.853], ["M6", 7.296, 44.253], ["M6", 7.296, 49.653], ["M6", 7.296, 55.053], ["M6", 18.096, 1.053], ["M6", 18.096, 6.453], ["M6", 18.096, 11.853], ["M6", 18.096, 17.253], ["M6", 18.096, 22.653], ["M6", 18.096, 28.053], ["M6", 18.096, 33.453], ["M6", 18.096, 38.853], ["M6", 18.096, 44.253], ["M6", 18.096, 49.653], ["M6", 18.096, 55.053], ["M6", 28.896, 1.053], ["M6", 28.896, 6.453], ["M6", 28.896, 11.853], ["M6", 28.896, 17.253], ["M6", 28.896, 22.653], ["M6", 28.896, 28.053], ["M6", 28.896, 33.453], ["M6", 28.896, 38.853], ["M6", 28.896, 44.253], ["M6", 28.896, 49.653], ["M6", 28.896, 55.053], ["M6", 39.696, 1.053], ["M6", 39.696, 6.453], ["M6", 39.696, 11.853], ["M6", 39.696, 17.253], ["M6", 39.696, 22.653], ["M6", 39.696, 28.053], ["M6", 39.696, 33.453], ["M6", 39.696, 38.853], ["M6", 39.696, 44.253], ["M6", 39.696, 49.653], ["M6", 39.696, 55.053], ["M6", 50.496, 1.053], ["M6", 50.496, 6.453], ["M6", 50.496, 11.853], ["M6", 50.496, 17.253], ["M6", 50.496, 22.653], ["M6", 50.496, 28.053], ["M6", 50.496, 33.453], ["M6", 50.496, 38.853], ["M6", 50.496, 44.253], ["M6", 50.496, 49.653], ["M6", 50.496, 55.053], ["M6", 61.296, 1.053], ["M6", 61.296, 6.453], ["M6", 61.296, 11.853], ["M6", 61.296, 17.253], ["M6", 61.296, 22.653], ["M6", 61.296, 28.053], ["M6", 61.296, 33.453], ["M6", 61.296, 38.853], ["M6", 61.296, 44.253], ["M6", 61.296, 49.653], ["M6", 61.296, 55.053]]
+sources.VDD = [["M6", 6.272, 1.437], ["M6", 6.272, 6.837], ["M6", 6.272, 12.237], ["M6", 6.272, 17.637], ["M6", 6.272, 23.037], ["M6", 6.272, 28.437], ["M6", 6.272, 33.837], ["M6", 6.272, 39.237], ["M6", 6.272, 44.637], ["M6", 6.272, 50.037], ["M6", 17.072, 1.437], ["M6", 17.072, 6.837], ["M6", 17.072, 12.237], ["M6", 17.072, 17.637], ["M6", 17.072, 23.037], ["M6", 17.072, 28.437], ["M6", 17.072, 33.837], ["M6", 17.072, 39.237], ["M6", 17.072, 44.637], ["M6", 17.072, 50.037], ["M6", 27.872, 1.437], ["M6", 27.872, 6.837], ["M6", 27.872, 12.237], ["M6", 27.872, 17.637], ["M6", 27.872, 23.037], ["M6", 27.872, 28.437], ["M6", 27.872, 33.837], ["M6", 27.872, 39.237], ["M6", 27.872, 44.637], ["M6", 27.872, 50.037], ["M6", 38.672, 1.437], ["M6", 38.672, 6.837], ["M6", 38.672, 12.237], ["M6", 38.672, 17.637], ["M6", 38.672, 23.037], ["M6", 38.672, 28.437], ["M6", 38.672, 33.837], ["M6", 38.672, 39.237], ["M6", 38.672, 44.637], ["M6", 38.672, 50.037], ["M6", 49.472, 1.437], ["M6", 49.472, 6.837], ["M6", 49.472, 12.237], ["M6", 49.472, 17.637], ["M6", 49.472, 23.037], ["M6", 49.472, 28.437], ["M6", 49.472, 33.837], ["M6", 49.472, 39.237], ["M6", 49.472, 44.637], ["M6", 49.472, 50.037], ["M6", 60.272, 1.437], ["M6", 60.272, 6.837], ["M6", 60.272, 12.237], ["M6", 60.272, 17.637], ["M6", 60.272, 23.037], ["M6", 60.272, 28.437], ["M6", 60.272, 33.837], ["M6", 60.272, 39.237], ["M6", 60.272, 44.637], ["M6", 60.272, 50.037], ["M6", 71.072, 1.437], ["M6", 71.072, 6.837], ["M6", 71.072, 12.237], ["M6", 71.072, 17.637], ["M6", 71.072, 23.037], ["M6", 71.072, 28.437], ["M6", 71.072, 33.837], ["M6", 71.072, 39.237], ["M6", 71.072, 44.637], ["M6", 71.072, 50.037]]
+sources.VSS = [["M6", 7.296, 1.053], ["M6", 7.296, 6.453], ["M6", 7.296, 11.853], ["M6", 7.296, 17.253], ["M6", 7.296, 22.653], ["M6", 7.296, 28.053], ["M6", 7.296, 33.453], ["M6", 7.296, 38.853], ["M6", 7.296, 44.253], ["M6", 7.296, 49.653], ["M6", 18.096, 1.053], ["M6", 18.096, 6.453], ["M6", 18.096, 11.853], ["M6", 18.096, 17.253], ["M6", 18.096, 22.653], ["M6", 18.096, 28.053], ["M6", 18.096, 33.453], ["M6", 18.096, 38.853], ["M6", 18.096, 44.253], ["M6", 18.096, 49.653], ["M6", 28.896, 1.053], ["M6", 28.896, 6.453], ["M6", 28.896, 11.853], ["M6", 28.896, 17.253], ["M6", 28.896, 22.653], ["M6", 28.896, 28.053], ["M6", 28.896, 33.453], ["M6", 28.896, 38.853], ["M6", 28.896, 44.253], ["M6", 28.896, 49.653], ["M6", 39.696, 1.053], ["M6", 39.696, 6.453], ["M6", 39.696, 11.853], ["M6", 39.696, 17.253], ["M6", 39.696, 22.653], ["M6", 39.696, 28.053], ["M6", 39.696, 33.453], ["M6", 39.696, 38.853], ["M6", 39.696, 44.253], ["M6", 39.696, 49.653], ["M6", 50.496, 1.053], ["M6", 50.496, 6.453], ["M6", 50.496, 11.853], ["M6", 50.496, 17.253], ["M6", 50.496, 22.653], ["M6", 50.496, 28.053], ["M6", 50.496, 33.453], ["M6", 50.496, 38.853], ["M6", 50.496, 44.253], ["M6", 50.496, 49.653], ["M6", 61.296, 1.053], ["M6", 61.296, 6.453], ["M6", 61.296, 11.853], ["M6", 61.296, 17.253], ["M6", 61.296, 22.653], ["M6", 61.296, 28.053], ["M6", 61.296, 33.453], ["M6", 61.296, 38.853], ["M6", 61.296, 44.253], ["M6", 61.296, 49.653], ["M6", 72.096, 1.053], ["M6", 72.096, 6.453], ["M6", 72.096, 11.853], ["M6", 72.096, 17.253], ["M6", 72.096, 22.653], ["M6", 72.096, 28.053], ["M6", 72.096, 33.453], ["M6", 72.096, 38.853], ["M6", 72.096, 44.253], ["M6", 72.096, 49.653]]

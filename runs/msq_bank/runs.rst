@@ -69,3 +69,12 @@ Bank partition runs
      - 0
      - 0
      - 1,689
+
+   * - r8, floorplan revision 1 (75.6 x 52.38 um), whole sign-off run, SIGNOFF PASS
+     - GDS, views, whole sign-off run
+     - +22.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 1,688
