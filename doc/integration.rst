@@ -12,9 +12,12 @@ team.
 Outline and edges
 -----------------
 
-The die is a 2:1 rectangle, long side north, 309.744 x 154.980 um (plan,
-Sizes). Signals route on M1 to M7. M8 and M9 carry the supply mesh, and the
-chip's grid connects to our M9 straps.
+The die is a 2:1 rectangle, long side north, 337.392 x 168.75 um or
+56,935 um2 (plan, Top-level sizes). The banks are 75.6 x 52.38 um and stand
+on a column pitch of 87.264 um, so the channels between the columns are
+11.664 um wide. The spine between the two bank rows is 63.99 um high. Signals
+route on M2 to M7. M8 and M9 carry the supply mesh, and the chip's grid
+connects to our M9 straps.
 
 .. list-table::
    :header-rows: 1
@@ -37,13 +40,15 @@ chip's grid connects to our M9 straps.
      - ``VDD``, ``VSS`` on every M9 strap
      - M9
 
-On the west edge the load elements of the north banks are in the upper half
-of the spine and those of the south banks in the lower half, with the
+On the west edge the pins are spread evenly over the spine's height, 0.5 um
+clear of the bank rows. The load elements of the north banks are in the upper
+half of the spine and those of the south banks in the lower half, with the
 instruction port between them. On the south edge ``st_data[128c+127:128c]``
 stands below column c, with ``st_valid`` and ``st_ready`` below column 1.
 Every M7 pin is 0.032 x 0.4 um at the die edge, centred on an M7 track that
 the supply straps leave free over the whole height of the bank row behind
-it.
+it. The pins of columns 0 and 3 keep 1 um clear of the die's west and east
+edges, where the router finds no access to a pin.
 
 Array pin order
 ---------------
@@ -67,11 +72,14 @@ high bits first. East of ``clk``: ``arr_rd_valid[1]``,
 ``arr_rd_tag[9]`` to ``[17]``, ``arr_rd_a[32]`` to ``[63]``,
 ``arr_wb_valid[1]`` and ``arr_wb_tag[7]`` to ``[13]``. The group widens past
 the channel only as far as its tracks require, and the pins of columns 1 and
-2 stop short of it.
+2 stop short of it. In the floorplan of top r9 it reaches about 1.4 um past
+each side of the channel.
 
-``make top-pin-order`` reads the routed top (or the database named by
-``MSQ_ODB``) and writes ``build/views/msq/array_pins.csv``, one line a pin
-in order from west to east. It stops with an error and writes nothing if an
+These notes give the order and the rules that place it, not coordinates.
+The coordinates come from the routed database: ``make top-pin-order`` reads
+the routed top (or the database named by ``MSQ_ODB``) and writes
+``build/views/msq/array_pins.csv``, one line a pin in order from west to
+east. It stops with an error and writes nothing if an
 array port has no pin, has more than one shape or stands off the north edge,
 or if the database holds an ``arr_*`` port that the interface does not
 define. ``make top-pin-order-test`` moves one pin to the south edge and
@@ -106,35 +114,51 @@ expects exactly that fault.
 
 The first line of the file names the script and the database it came from.
 The pins are placed in the floorplan stage and the later stages keep them
-where they are, so until the top is routed the file can be taken from a
-floorplanned database.
+where they are, so a file taken from a floorplanned database of the current
+outline already shows them where they will stay. The file that goes to the
+array team is written from the routed top.
 
 Clock
 -----
 
 ``clk`` enters on M7 at the north edge, on the free track nearest the die's
-centre, above the channel between bank columns 1 and 2. From the pin the
-clock goes down the centre channel and into the spine:
+centre, above the channel between bank columns 1 and 2 (x = 168.592 um in
+top r9, against a centre of 168.696 um). From the pin the clock goes down
+the centre channel and into the spine:
 
 - The pin drives a buffer (``clkbuf_trunk_channel``) in two trunk rows that
-  the centre channel holds halfway down the north bank row. The channel has
-  no other rows, and a blockage keeps the placer out of these two until the
-  tree is built.
+  the centre channel holds halfway down the north bank row. The channels
+  have no other rows. A blockage keeps the placer out of the trunk rows
+  until the tree is built, and their free stretches are blocked again before
+  repair, so this buffer is the only cell in the channels.
 - That buffer drives a second (``clkbuf_trunk_spine``) at the top of the
   spine. The tree for the top's registers and clock gates is built below
   it, so the tree's root and its balancing buffers stand in the spine.
 - The banks' clock pins are taken off the clock net before the tree is built
   and fed from the trunk afterwards. A buffer beside the spine's trunk
-  buffer, driven from the channel buffer, feeds one buffer per bank column
-  at the middle of the spine, and that drives the clock pins of the
-  column's two banks.
+  buffer (``clkbuf_banks``), driven from the channel buffer, feeds one
+  buffer per bank column (``clkbuf_bank_column0`` to ``3``) at the middle of
+  the spine, and that drives the clock pins of the column's two banks.
+
+Every wide gated register of the top has one clock gate per bank column, so
+that each gate drives the 128 bits of one column: the seven store buffer
+rows, the store output register, the four load beats, and the array port's
+accumulator and B registers. Each array port slot's A element and tag have a
+gate of their own, 62 gates in all. A store row's gate enables are
+registered a cycle early beside its gates, from the next cycle's store
+valid, so no enable waits for ``st_ready``.
 
 The banks are fed early by their own insertion, so that the top's registers
 are balanced to the banks' leaves rather than to the bank clock pins. After
 the tree is built, delay buffers are added one at a time, ahead of the
 tree's root or ahead of the bank branch, until the mean arrival at the top's
 registers follows the mean arrival at the bank clock pins by the bank's mean
-insertion (184 ps, ``MSQ_BANK_INSERTION``) within 6 ps.
+insertion within 6 ps. Both means are read at the slow corner, because a
+mean over both corners would mix early fast arrivals with late slow ones.
+The bank's mean insertion is taken from its slow Liberty view as the mean of
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, (125.2 +
+160.1) / 2 = 142.7 ps for the view of the routed bank (bank r8). The view
+counts from the bank's clock pin with no driving cell on it.
 
 Insertion from ``clk`` to every flop and macro clock pin is capped at
 595 ps across both levels, with at most 100 ps of skew, to match the trees
@@ -147,15 +171,24 @@ the mean clock arrival at our registers.
    * - figure
      - value
      - run
-   * - mean arrival at the bank clock pins and at the top's registers, as
-       the balancing step reports them (SS and FF, placement parasitics)
-     - 155.3 ps and 338.2 ps (182.9 ps apart, target 184 ps)
-     - runs/msq r6
-   * - insertion inside the bank, SS, to flops and macros
-     - 168 to 199 ps (budget 220 ps)
-     - runs/msq_bank r6
-   * - insertion and skew from ``clk`` across both levels
-     - not measured yet, since the top is not routed
+   * - mean arrival at the bank clock pins and at the top's registers where
+       the balancing step stopped (SS, placement parasitics)
+     - 209.5 ps and 346.8 ps (137.3 ps apart, target 142.7 ps), after three
+       buffers ahead of the bank branch
+     - top r9
+   * - clock latency and skew inside the bank at sign-off (SS, extracted
+       parasitics, a BUFx4 driving the clock port)
+     - 162.6 ps mean (budget 220 ps), 24.4 ps skew
+     - bank r8
+   * - insertion and skew from ``clk`` across both levels, the top after
+       its tree and the routed bank, both with placement parasitics
+       (estimate)
+     - 300.0 to 363.0 ps and 63.0 ps at SS, 184.0 to 254.3 ps and 70.4 ps
+       at FF
+     - top r9, bank r8
+   * - the same with the routed top
+     - not in these notes yet. The flat checks (``make flat-insertion``)
+       give them once the top is routed.
      -
 
 Resets
@@ -259,27 +292,29 @@ of which is a ``VDD`` or ``VSS`` pin over the whole die height.
      - 0.8
      - 21.6
 
-Each M7 strap crosses every M6 strap pin of a bank it passes over, so each
-bank is fed at about 65 points for each supply (plan, IR drop by level).
+Each M7 strap crosses every M6 strap pin of a bank it passes over. Seven
+straps of each supply cross a bank's width and each bank has ten M6 strap
+pins for each supply, so each bank is fed at 70 points for each supply.
 In the spine each M7 strap keeps the via stacks from M2 to M7 of every
 other rail of its supply, alternating from strap to strap. Every rail then still meets a stack every 21.6 um, and half
 of the horizontal tracks that cross a strap stay open.
 
 The static IR drop limit of 3% per rail is shared equally between the
-levels, 1.5% each (10.5 mV at 0.70 V), because the drops add. Each of the 16
-macros is taken at 2 mW.
+levels, 1.5% each (10.5 mV at 0.70 V), because the drops add (plan, IR drop
+by level). Each of the 16 macros is taken at 2 mW. The register file has
+only a typical power view, so the bank's figure is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - static IR drop
+     - static IR drop (limit 1.5%)
      - run
    * - bank
-     - 1.28% (limit 1.5%)
-     - runs/msq_bank r6
+     - 0.92% on ``VDD``, 1.15% on ``VSS`` (estimate)
+     - bank r8
    * - top
-     - not measured yet, since the top is not routed
+     - not measured yet
      -
 
 Scan
@@ -296,9 +331,9 @@ Partition budgets
 -----------------
 
 The bank is signed off against these budgets in its own constraints, and
-the top times the bank through the Liberty views of that routed bank
-(runs/msq_bank r7, whole sign-off run, SIGNOFF
-PASS). Port delays count from the bank's mean clock arrival at its leaves.
+the top times the bank through the Liberty views of that routed bank (bank
+r8, 75.6 x 52.38 um, whole sign-off run, SIGNOFF PASS). Port delays count
+from the bank's mean clock arrival at its leaves.
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +343,23 @@ PASS). Port delays count from the bank's mean clock arrival at its leaves.
      - met at the bank's sign-off
    * - outside delay on the bank's inputs (requests, writes, ``rst_n``)
      - 760 ps
-     - setup +25.0 ps at SS, from ``rst_n``; hold +5.1 ps at FF
+     - setup +22.7 ps at SS, from ``rst_n``; hold +21.4 ps at FF
+       (``wr_acc_data[96]``)
    * - outside delay on the bank's outputs (slices)
      - 700 ps
-     - setup +46.7 ps at SS (``rd_b_data[25]``); hold +51.9 ps at FF
+     - setup +61.9 ps at SS (``rd_b_data[31]``); hold +49.6 ps at FF
+       (``rd_a_data[51]``)
    * - clock insertion inside the bank, from its clock pin
      - 220 ps
-     - 165.9 ps mean at SS (124.5 ps at TT, 102.8 ps at FF); 168 to 199 ps
-       to every flop and macro at SS (bank r6)
+     - 162.6 ps mean at SS (122.2 ps at TT, 100.9 ps at FF)
    * - skew inside the bank
      - part of the 100 ps across both levels
-     - 19.6 ps; 14.0 ps at the port registers
+     - 24.4 ps; the port registers within 13.1 ps of the mean
    * - static IR drop inside the bank
      - 1.5%
-     - 1.28% on VDD, 1.15% on VSS, fed at the 66 points for each supply
-       where the top's M7 straps cross the bank's M6 strap pins
+     - 0.92% on ``VDD``, 1.15% on ``VSS`` (estimate), fed at the 70 points
+       for each supply where the top's M7 straps cross the bank's M6 strap
+       pins
 
 Two copies on the SoC
 ---------------------
@@ -337,8 +374,8 @@ Views
 
 ``make top-views`` writes the hand-off views of the routed top into
 ``build/views/msq/``, and ``make top-pin-order`` adds the array pin order.
-The top has not been routed yet, so none of these files exists at this
-commit.
+The top has not been routed yet, so none of these views has been written
+from it.
 
 .. list-table::
    :header-rows: 1
@@ -363,4 +400,4 @@ commit.
 Each Liberty view is written in a session with one corner loaded, from
 constraints without a driving cell on the clock ports. The register-file
 macro has only a typical Liberty view, so every timing and power figure that
-depends on it is an estimate, derated by 10%.
+depends on it is an estimate, and its delays are derated by 10% each way.

@@ -679,8 +679,9 @@ column, and buffers are added ahead of the tree's root or ahead of the
 column buffers until the registers' mean arrival follows the bank pins' by
 the bank's own mean insertion, within 6 ps. Both sides are read at the slow
 corner, and the bank's mean insertion is the mean of the shortest and the
-longest clock path in the bank's slow view, (125.2 + 160.1) / 2 = 150.4 ps
-for the routed bank on this outline. A mean over both corners would mix
+longest clock path in the bank's slow view, (125.2 + 160.1) / 2 = 142.7 ps
+for the routed bank on this outline (150.4 ps in trial B, which used the view
+of the bank's tree stage). A mean over both corners would mix
 early fast arrivals with late slow ones. Two rows in the middle of the
 centre channel's north half take the trunk's first buffer, so the wire
 from the pin is cut in two, and a second buffer at the top of the spine

@@ -45,9 +45,9 @@ Trial B: width excess 23.3 um
    pass density (west 40.8% of 9206 um2, fence 46.0% of 2512 um2, east 39.4% of 9206 um2)   after the tree and repair
 
 The balance step now reads both sides at the slow corner and takes the
-bank's mean insertion from its slow view ((125.2 + 160.1) / 2 ps in the
-routed bank's view), where r7 averaged early fast and late slow arrivals
-against a fixed 184 ps:
+bank's mean insertion from its slow view (the mean of its shortest and
+longest clock paths, 150.4 ps in the view of the bank's tree stage), where
+r7 averaged early fast and late slow arrivals against a fixed 184 ps:
 
 .. code-block:: text
 

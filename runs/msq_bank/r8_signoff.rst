@@ -44,7 +44,7 @@ straps, ten M6 straps a net), and the second run passed.
      - 162.6 ps, 24.4 ps
    * - static IR drop (1.5% per level)
      - 1.28% VDD, 1.15% VSS
-     - 1.15% VDD, 0.92% VSS
+     - 0.92% VDD, 1.15% VSS
    * - mutants (own bench alone)
      - 30 of 30, 19 of 20 (93.3%, 85.0%)
      - 30 of 30, 19 of 20 (93.3%, 85.0%)
