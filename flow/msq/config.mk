@@ -123,3 +123,8 @@ export GLOBAL_ROUTE_ARGS      = -use_cugr -allow_congestion -verbose
 # Repair at global route reroutes incrementally, which is not tried with
 # CUGR here. Timing is repaired after the tree and in the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL   = $(MSQ_FLOW)/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL  = $(MSQ_FLOW)/detail_route_post.tcl
+# Most of the router's last violations stood in the banks' edge strips and fell by a few a pass, so the router
+# stops after 20 passes and the ECO stage takes what is left.
+export DETAILED_ROUTE_END_ITERATION = 20

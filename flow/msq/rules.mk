@@ -28,6 +28,18 @@ top-stale:
 	$(call top_stale,4_1_cts,flow/msq/clock_tree_pre.tcl flow/msq/clock_tree_post.tcl flow/msq/scan_reorder.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
 	$(call top_stale,5_1_grt,flow/msq/global_route_pre.tcl)
 
+# ECO STAGE
+# Timing is repaired on the routed database with extracted parasitics, before fill. It starts from the detailed
+# router's own result and runs again when that result or the script changes.
+TOP_ECO_SUM = $(TOP_RESULTS)/5_2_route.eco
+.PHONY: top-drt top-eco
+top-drt: top-stale
+	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
+top-eco: top-drt
+	@sum=$$(cat flow/msq/eco.tcl $(TOP_RESULTS)/5_2_route_drt.odb | sha256sum | cut -c1-64); \
+	if [ -f $(TOP_ECO_SUM) ] && [ "$$(cat $(TOP_ECO_SUM))" = "$$sum" ]; then echo "eco: current"; exit 0; fi; \
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco && echo $$sum > $(TOP_ECO_SUM)
+
 .PHONY: top-synth top-floorplan top-gpl top-place top-repair top-cts top-grt top-route top-final top-clean
 top-synth:
 	$(TOP_FLOW) synth
@@ -43,9 +55,8 @@ top-cts: top-stale
 	$(TOP_FLOW) cts
 top-grt: top-stale
 	$(TOP_FLOW) 5_1_grt
-top-route: top-stale
-	$(TOP_FLOW) route
-top-final: top-stale
+top-route: top-eco
+top-final: top-eco
 	$(TOP_FLOW) finish
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
