@@ -13,55 +13,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# EDGE STRIPS OVER THE BANKS
-# The routing stage closed each bank's outer strip on M1 to M6. Nets that the router's report still shows in
-# violation there lose their wires, so that they reach their pins on M7.
-set die [$block getDieArea]
-set strip [ord::microns_to_dbu 0.5]
-set strips {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "msq_bank"} continue
-  set box [$inst getBBox]
-  if {[$box yMax] == [$die yMax]} {
-    lappend strips [list [$box xMin] [expr {[$box yMax] - $strip}] [$box xMax] [$box yMax]]
-  } elseif {[$box yMin] == [$die yMin]} {
-    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip}]]
-  }
-}
-set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set report [read $stream]
-close $stream
-set dbu [$block getDbUnitsPerMicron]
-set edge_nets {}
-foreach violation [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
-  if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $violation -> x0 y0 x1 y1]} {
-    error "eco: unparsed violation in the router's report: $violation"
-  }
-  set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
-  set x [expr {round(($x0 + $x1) / 2 * $dbu)}]
-  set inside 0
-  foreach box $strips {
-    if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]} {
-      set inside 1
-    }
-  }
-  if {!$inside} continue
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $violation] {
-    dict set edge_nets $name 1
-  }
-}
-set cleared 0
-foreach name [dict keys $edge_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "eco: $cleared nets in violation in the edge strips lose their wires"
-
 # REPAIR
-# Only new and resized cells may move. Their nets lose their wires and are routed again, globally and in detail.
+# Only new and resized cells may move. Their nets lose their wires and are routed again, globally and in detail,
+# in five passes of the router at most.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -103,9 +57,9 @@ global_route -end_incremental
 puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
 
 # A round with nothing to mend keeps the router's own wiring.
-if {[llength $changed] || $cleared} {
+if {[llength $changed]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 20 -verbose 1
+    -droute_end_iter 5 -verbose 1
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
