@@ -148,6 +148,8 @@ from one, with the single exception of ``st_ready`` (see Stores).
 Scan chains 0 to 31 are the banks' (bank b, chain k on bit 4b+k), chains 32
 to 35 are the top's own core-clock chains, and chain 36 is the ring chain.
 Scan is inserted after synthesis, so in the RTL the scan outputs are tied low.
+In functional mode the SoC does not sample the scan outputs: its test
+controller captures them only in shift mode.
 
 Pin edges and layers are listed in the integration notes (Outline and
 edges). ``rst_n`` is on M7 at the south edge, within the channel between bank

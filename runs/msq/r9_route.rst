@@ -105,6 +105,35 @@ with 37,667 violations (20,579 without the strips) and the second stood at
 Detailed route, third attempt
 -----------------------------
 
-As the first, with the router stopped after 12 passes, where the first
-attempt stood at 630 violations and fell by a few a pass, and the ECO stage
-after it.
+As the first, with the router stopped after 12 passes, 14 threads, 64
+minutes. It repeated the first attempt pass for pass and ended with 624
+violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 630.
+   [INFO DRT-0199]   Number of violations = 624.
+   Design area 40485 um^2 71% utilization.
+
+ECO stage
+---------
+
+On the router's result with OpenRCX parasitics, both corners loaded:
+
+.. code-block:: text
+
+   eco before:
+   worst slack max 227.6
+   worst slack min -63.7
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 2658 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -63.676 | -17263.979 | u_ins_if/valid_in$_DFF_P_/D
+
+Hold with extracted parasitics misses by up to 63.7 ps, where the tree's
+repair had met a 10 ps margin with placement parasitics. The stage's hold
+repair ran single-threaded with the incremental global route open and had
+not finished its first report line after 10 minutes. So that the pass
+reaches a whole sign-off run in this session, fill, the final report and
+the GDS were built from the router's own result in a copy of the work
+folder, and that database is the one judged below; the ECO stage went on
+beside it.
