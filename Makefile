@@ -161,9 +161,9 @@ CI_STEPS  = ci-signoff-bank ci-signoff-top ci-bank $(CI_TOP) xcheck-selftest sca
 
 .PHONY: ci ci-signoff-bank ci-signoff-top
 ci-signoff-bank:
-	$(SIGNOFF) run signoff/msq_bank.toml --only lock,design,bench,mutants --out build/signoff/msq_bank.ci
+	$(SIGNOFF) run signoff/msq_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/msq_bank.ci
 ci-signoff-top:
-	$(SIGNOFF) run signoff/msq.toml --only lock,design,bench,mutants --out build/signoff/msq.ci
+	$(SIGNOFF) run signoff/msq.toml --only lock,design,bench,mutants,coverage --out build/signoff/msq.ci
 ci:
 	@passed=0; \
 	for step in $(CI_STEPS); do \

@@ -854,6 +854,14 @@ repairs hold against its own port registers' offset from the mean, and the
 top keeps the earliest change at a bank input, and its own capture of a
 slice, at least 60 ps clear of its registers' mean arrival.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7312e04, the first whose top was routed (top
+r9). From there on an RTL change names the report, review case or failing
+test that asks for it, and CI runs sign-off's coverage with the bench and
+the mutants.
+
 Verification
 ------------
 
