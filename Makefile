@@ -203,9 +203,10 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/msq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee build/signoff/msq.log
 	tail -n 1 build/signoff/msq.log | grep -qx 'SIGNOFF PASS'
+# The top's 124,000 cells are too many for Icarus within the script's time limit, so it takes Verilator.
 top-scan-flush:
 	python3 scripts/scan_flush.py $(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb --top msq --chains 37 \
-	  --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1
+	  --clock clk --clock ring_clk --hold rst_n=1 --hold ring_rst_n=1 --simulator verilator
 signoff:
 	mkdir -p build/signoff
 	$(MAKE) bank-views

@@ -465,8 +465,13 @@ class Parser:
 
 def parse_netlists(paths):
     modules = {}
+    origins = {}
     for path in paths:
-        modules.update(Parser(Path(path).read_text(), path).modules())
+        for name, module in Parser(Path(path).read_text(), path).modules().items():
+            if name in origins:
+                raise FlushError(f"module {name} is defined in both {origins[name]} and {path}")
+            modules[name] = module
+            origins[name] = path
     return modules
 
 
@@ -831,18 +836,34 @@ def write_bench(path, module, chains, clocks, holds, scan_enable, scan_in, scan_
 
 # FLUSH
 
-def odb_to_verilog(odb, out, timeout):
-    target = out / (Path(odb).stem + ".v")
-    script = out / "write_verilog.tcl"
+def odb_to_verilog(odb, out, timeout, index=0):
+    # Every flow names its result 6_final.odb, so the position on the command
+    # line keeps the top's netlist and a block's apart.
+    target = out / f"{index}_{Path(odb).stem}.v"
+    script = out / f"{index}_write_verilog.tcl"
+    log = out / f"{index}_write_verilog.log"
+    target.unlink(missing_ok=True)
     script.write_text(f"read_db {Path(odb).resolve()}\nwrite_verilog {target}\n")
-    if run(["openroad", "-exit", "-no_splash", "-threads", "1", str(script)], out / "write_verilog.log", timeout) != 0 \
+    if run(["openroad", "-exit", "-no_splash", "-threads", "1", str(script)], log, timeout) != 0 \
             or not target.exists():
-        raise FlushError(f"openroad could not write a netlist from {odb}, see {out / 'write_verilog.log'}")
+        raise FlushError(f"openroad could not write a netlist from {odb}, see {log}")
     return target
 
 
-def prepare_models(cells):
-    models = DEFAULT_OUT / "cells" / "asap7_ss_cells.v"
+def netlist_sources(netlists, out, timeout):
+    sources = []
+    for index, netlist in enumerate(netlists):
+        if not Path(netlist).is_file():
+            raise FlushError(f"missing file {netlist}")
+        if str(netlist).endswith(".odb"):
+            sources.append(odb_to_verilog(netlist, out, timeout, index))
+        else:
+            sources.append(Path(netlist))
+    return sources
+
+
+def prepare_models(cells, directory):
+    models = Path(directory) / "asap7_ss_cells.v"
     stamp = max(Path(__file__).stat().st_mtime, *(p.stat().st_mtime for p in liberty_files()))
     if not models.exists() or models.stat().st_mtime < stamp:
         write_models(models, cells)
@@ -850,7 +871,8 @@ def prepare_models(cells):
 
 
 def flush(netlists, top, chains, clocks, holds, out, seed=1, extra=64, scan_enable="scan_en",
-          scan_in="scan_in", scan_out="scan_out", timeout=1800, cells=None, simulator="icarus"):
+          scan_in="scan_in", scan_out="scan_out", timeout=1800, cells=None, simulator="icarus",
+          models_dir=DEFAULT_OUT / "cells"):
     """Returns (passed, lines)."""
     out = Path(out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -863,17 +885,13 @@ def flush(netlists, top, chains, clocks, holds, out, seed=1, extra=64, scan_enab
     for tool in ("yosys",) + (("verilator",) if simulator == "verilator" else ("iverilog", "vvp")):
         if shutil.which(tool) is None:
             raise FlushError(f"missing tool {tool}")
-    sources = []
-    for netlist in netlists:
-        if not Path(netlist).is_file():
-            raise FlushError(f"missing file {netlist}")
-        sources.append(odb_to_verilog(netlist, out, timeout) if str(netlist).endswith(".odb") else Path(netlist))
+    sources = netlist_sources(netlists, out, timeout)
     for model in MACRO_MODELS:
         if not model.is_file():
             raise FlushError(f"missing file {model}")
 
     cells = cells or load_cells()
-    models = prepare_models(cells)
+    models = prepare_models(cells, models_dir)
     modules = parse_netlists(sources)
     design = Design(modules, top)
     module = modules[top]
@@ -1078,12 +1096,13 @@ def selftest(args):
     if args.netlist:
         netlists, top, chains = [Path(n) for n in args.netlist], args.top, args.chains
         clocks, holds = args.clock, args.holds
-        sources = [odb_to_verilog(n, out, args.timeout) if str(n).endswith(".odb") else n for n in netlists]
+        sources = netlist_sources(netlists, out, args.timeout)
     else:
         sources = [build_demo(out / "demo", args.timeout)]
         top, chains, clocks, holds = "flush_demo", 3, ["clk"], {"rst_n": 1}
 
-    options = {"cells": cells, "timeout": args.timeout, "simulator": args.simulator}
+    options = {"cells": cells, "timeout": args.timeout, "simulator": args.simulator,
+               "models_dir": Path(args.out) / "cells"}
     passed, _ = flush(sources, top, chains, clocks, holds, out / "good", **options)
     if not passed:
         raise FlushError("self-test: the undamaged netlist does not pass")
@@ -1153,7 +1172,8 @@ def main():
             raise FlushError("give a netlist, --top, --chains and --clock")
         out = Path(args.out) / args.top
         passed, _ = flush([Path(n) for n in args.netlist], args.top, args.chains, args.clock, args.holds, out,
-                          seed=args.seed, extra=args.extra, timeout=args.timeout, simulator=args.simulator)
+                          seed=args.seed, extra=args.extra, timeout=args.timeout, simulator=args.simulator,
+                          models_dir=Path(args.out) / "cells")
     except FlushError as error:
         print(f"scan flush: FAIL: {error}")
         return 1

@@ -70,6 +70,12 @@ gds = "$bank/6_final.gds"
 lib = { slow = "$bank/msq_bank_slow.lib", typical = "$bank/msq_bank_typ.lib", fast = "$bank/msq_bank_fast.lib" }
 
 # CROSSINGS
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["arr_rd_tag[6]", "arr_rd_tag[15]"]
+reason = "bit 6 of each slot's tag is its bank set, which equals the slot number, so it is 0 in slot 0 and 1 in slot 1 (Honeyguide-MSQ interface, Array port)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -136,4 +136,63 @@ not finished its first report line after 10 minutes. So that the pass
 reaches a whole sign-off run in this session, fill, the final report and
 the GDS were built from the router's own result in a copy of the work
 folder, and that database is the one judged below; the ECO stage went on
-beside it.
+beside it. It was stopped after 25 minutes, still in its first hold pass,
+to leave the cores to the sign-off run; its result was never written. A
+repair of that size needs a different order (hold repair before the
+incremental global route is opened, or with the sign-off run's SPEF), which
+is open.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/msq.toml -j 14 --record`` on that database
+(``-D flow=`` pointing at the copy), both modes, after the scan outputs'
+functional budget was set to the whole cycle (commit cb75c5e; the database
+was built against the older 480 ps, which is stricter). At the time of this
+record its last two items, the SS timing audits of each mode, had run for
+40 minutes on one thread each without an end, so the run had no verdict
+and had recorded no figures. What its finished checks found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, coverage, mutants, gatesim, equiv, rtl, crossings, power, macros, corners, parasitics, size
+     - pass; gate-level simulation of the routed netlist passes every run. Those of these with a row in
+       signoff/pending are reported as failing only because the row was stale ("nothing fails under
+       the pending row"), and the rows are removed
+   * - slack
+     - setup at SS -9.6 ps (12 endpoints, u_decode/dec[8] to u_issue/row_busy[15]); hold -17.9 ps at SS
+       (8 endpoints, scan_in[34] to a store-row SI pin) and -12.8 ps at FF (33 endpoints, worst
+       u_wb.op_data[380] to u_load.g_beat[2].g_column[2].stored[117]/SI)
+   * - electrical
+     - 16 pins over the 320 ps slew limit at SS (worst scan_out_buffer_32/Y, 338.5 ps); scan_in[34]
+       meets logic without a port buffer
+   * - structure
+     - arr_rd_tag[6] and [15] constant (the slot's bank set; now listed under [[allow]] with that reason);
+       45 unread inputs, among them ins_data[21:23] and arr_wb_tag[6] and [13], not yet listed
+   * - placement, lvs wells
+     - the trunk's channel buffer stands on a well with no tap (the trunk rows have none)
+   * - grid, ir, lvs opens
+     - VDD and VSS are not in one piece: 329 and 123 pins, on the spine's first and last rows and the
+       trunk rows, reach no strap, so the drop is not measured
+   * - routing, lvs shorts
+     - the router's 624 violations: 639 entries in the sign-off's list, on the array pins' nets at the
+       north edge, and 20 shorts between them (two with a supply)
+   * - drc (116 of 578 windows)
+     - 11,699 V6 spacing markers in the grid's M6 to M7 via arrays in the spine (add_pdn_connect needs a
+       wider -cut_pitch there), and 16 markers on M4, M6, V4 and M6 bends at the north edge
+
+Cause and next round
+--------------------
+
+The array pins' violations come from the wires' last micrometre into their
+M7 pins over the banks, which the router jogs through the strip that the
+bank's abstract leaves open (above). Closing the strip outright made
+routing worse. The next round should give the abstract a blockage to the
+bank's edge (write_abstract_lef without the 0.3 um margin) or keep the
+pins off adjacent tracks in columns 1 and 2, and it should connect the
+spine's edge rows and the trunk rows to the grid and put taps in the trunk
+rows. The timing misses are small enough for the ECO stage once its hold
+repair runs in time.

@@ -10,52 +10,56 @@ eight bank partitions (`msq_bank`), each with two 64x64 register-file macros
 and a slice of the 32 x 512-bit operand registers. The design is built in
 ASAP7 at 937.5 MHz (1,067 ps) with OpenROAD-flow-scripts.
 
-![Top level after its clock tree](runs/msq/r8_trial.png)
+![Top level, routed](runs/msq/r9_routed.png)
 
-The top level on floorplan revision 1 after its clock tree (trial r8 of
-`msq`): the eight banks in two rows, every top cell in the 63.99 um spine
-between them, with the front end at its centre.
+The top level on floorplan revision 1, routed (run r9 of `msq`): the eight
+banks in two rows, every top cell in the 63.99 um spine between them, with
+the front end at its centre.
 
 ## Targets
 
 Every figure names the run that made it, and the records are in runs/. The
 bank's figures come from its sign-off run r8 (commit 7de22f2, bank RTL
-unchanged since 33a0d70), the top's from top r9 (RTL of commit 7312e04,
-flow of commit c196979 and later) as far as it has run. Figures that rest on
-the macro's typical-only Liberty or on placement parasitics are estimates.
+unchanged since 33a0d70). The top's come from top r9 (RTL of commit
+7312e04, flow of commit e62906d) and its whole sign-off run, which judged
+the router's own result without an ECO round, with the constraints of
+commit cb75c5e. Figures that rest on the macro's typical-only Liberty or on
+placement parasitics are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1,067 ps | bank routed +22.7 ps (sign-off, extracted); top after its clock tree no setup violation left in the flow's repair (placement parasitics), not yet signed off | bank r8, top r9 |
-| hold at FF, 8 ps uncertainty | met | bank routed +6.3 ps at FF; top after its tree met at the flow's 10 ps margin | bank r8, top r9 |
-| issue to array port, any bank | at most 7 cycles | 6 (every bank set, column and row address) | `msq_tb +test=latency` |
+| core clock `clk` at SS, 0.63 V, 100 C, 5% OCV | 1,067 ps | bank +22.7 ps; top -9.6 ps at 12 endpoints (sign-off, extracted) | bank r8, top r9 |
+| hold at FF, 8 ps uncertainty | met | bank +6.3 ps; top -12.8 ps at FF and -17.9 ps at SS (33 and 8 endpoints) | bank r8, top r9 |
+| issue to array port, any bank | at most 7 cycles | 6 (every bank set, column and row address); the routed top's gate-level simulation passes every bench run | `msq_tb +test=latency`, top r9 |
 | sustained rate, two interleaved tiles | 2.0 rows a cycle | 2.000 (1,024 rows in 512 cycles) | `msq_tb +test=workload` |
-| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | 300.0 to 363.0 ps flat at SS, 184.0 to 254.3 ps at FF (top after its tree with placement parasitics, bank routed with placement parasitics); not yet measured on the routed top | top r9 |
+| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | 300.0 to 363.0 ps flat at SS, 184.0 to 254.3 ps at FF after the top's tree (placement parasitics); not yet measured on the routed top | top r9 |
 | clock skew | at most 100 ps | 63.0 ps flat at SS, 70.4 ps at FF (same estimate); inside each bank 24.4 ps | top r9, bank r8 |
 | SLVT share of cells | at most 32% | 12.5% flat (bank 15.8%, top 8.0%), placement stage | runs/flat r1 |
-| static IR drop per level | 1.5% (3% shared) | bank 1.15%; top not measured | bank r8 |
+| static IR drop per level | 1.5% (3% shared) | bank 1.15%; top not measured, since its supply nets are not in one piece | bank r8, top r9 |
 | outline | 2:1, long side north | 337.392 x 168.75 um (56,935 um2, goal 57,500) | top r9 |
 | bank utilization at the start | 52% | 52.4% (outline 3,959.9 um2, goal 4,050) | bank r8 |
 | spine density after the tree | 45% outside the fence, 50% inside | west 42.2%, fence 45.5%, east 41.0% | top r9 |
 | channels between partitions | at most 12 um, wires and clock buffers only | 11.664 um; the centre channel holds the clock trunk's first buffer | top r9 |
-| port budgets | array 375 ps, `ins_*` 480, `ld_*` 585, `st_*` 480, ring 4 ns | in the SDC; bank's met at sign-off; top not yet signed off | bank r8 |
+| port budgets | array 375 ps, `ins_*` 480, `ld_*` 585, `st_*` 480, ring 4 ns | in the SDC; the bank's met at sign-off; the top's within its slack misses above | bank r8, top r9 |
+| DRC, LVS | clean | bank clean; top 624 router violations and 20 shorts at the north edge | bank r8, top r9 |
 | routing layers | bank M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow; checked by the floorplan check | bank r8, top r9 |
 | cells | planned: bank 7,300, top 47,000 (ceilings 14,600 and 94,000) | bank 7,345, top 47,057 at synthesis | bank r2, top r2 |
-| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; bank 30 of 30 and 19 of 20 (93.3% and 85.0% by the bank's own bench alone, which binds at a release) | sign-off; bank r8 |
+| testbench mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20; bank 30 of 30 and 19 of 20 (93.3% and 85.0% by the bank's own bench alone, which binds at a release) | top r9, bank r8 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off |
 
 ## Status
 
 The design is not signed off. The bank partition is: on the revised
 outline its whole sign-off run gives SIGNOFF PASS (runs/msq_bank r8). The
-top has its clock tree and global route on floorplan revision 1 (top r9),
-and its detailed routing is running; it has no whole sign-off run yet.
+top is routed on floorplan revision 1 and has its first whole sign-off run
+(runs/msq r9), which fails on the items below. The RTL is frozen at commit
+7312e04.
 
 Closed:
 
 - Specification, reference model, RTL of both levels and two self-checking
   testbenches; sign-off's lock, design, bench, coverage and mutants pass at
-  both levels.
+  both levels, and CI runs coverage since the freeze.
 - Floorplan revision 1 (doc/plan.rst, review cases R10 to R15 in
   doc/design_review.rst): the bank's width excess grows to 23.3 um, so the
   spine is 63.99 um and the die 56,935 um2. A trial of the old netlist on it
@@ -64,29 +68,36 @@ Closed:
 - The bank on the new outline, routed with GDS, LEF and a Liberty view a
   corner, and signed off (SIGNOFF PASS, bank r8).
 - Clock gates: one gate per bank column for every wide gated register, the
-  store rows' enables registered a cycle early (RTL of commit 7312e04). The
-  tree's balance reads both sides at the slow corner against the bank
-  view's own insertion. Skew across both levels after the tree: 63.0 ps at
-  SS and 70.4 ps at FF (placement parasitics), where r7 gave 148.0 and 107.7.
-- The cause of r7's hold buffers: about 3,500 endpoints are wide buses with
-  a one-buffer data path whose clocks split near the root, and the bank
-  outputs' share came from a balance target that mixed corners (the r6
-  count of 589 was the repair's last pass only; r6 placed 4,338). Fixed
-  balance: 1,751 buffers on the trial, 2,083 in r9.
+  store rows' enables registered a cycle early. The tree's balance reads
+  both sides at the slow corner against the bank view's own insertion.
+  Skew across both levels after the tree: 63.0 ps at SS and 70.4 ps at FF
+  (placement parasitics), where r7 gave 148.0 and 107.7.
+- The cause of r7's hold buffers (about 3,500 wide-bus endpoints whose
+  clocks split near the root, and a balance target that mixed corners); the
+  r6 count of 589 was the repair's last pass only.
+- The top routed (r9): detailed routing ends after 12 passes with 624
+  violations, and the top's GDS with the banks merged in is built. The
+  routed netlist passes gate-level simulation, equivalence, crossings,
+  power and mutants in sign-off.
 - Own checks with self-tests: four-state reset check, scan shift, flat
   timing, clock insertion, Vt share, floorplan targets of each level (now
   with the spine's density by region), array pin order.
 
 Open, with the figures and reasons in `signoff/pending` and `runs/`:
 
-- The top's detailed routing, ECO stage, GDS, views and whole sign-off run
-  (top r9). CUGR ended with an overflow of 1,225 and detailed routing was
-  started on it; its first iterations gave 20,579 and then 3,024
-  violations.
-- Flat timing, insertion and skew on routed data, the top's IR drop and the
-  SLVT share after routing are not measured.
-- `make signoff` has not run from a clean checkout, and RTL freeze is not
-  declared.
+- The top's routing at the north edge: 624 violations and 20 shorts where
+  the array pins' wires meet their M7 pins over the banks (runs/msq r9).
+- The top's supply: the spine's first and last rows and the trunk rows
+  reach no strap, so VDD and VSS are not in one piece and the top's IR drop
+  is not measured; the trunk rows have no tap.
+- The top's timing without an ECO round: setup -9.6 ps, hold -17.9 ps (SS)
+  and -12.8 ps (FF), 16 slew misses. The ECO stage exists (make top-final
+  runs it) but its hold repair did not finish in 25 minutes and was stopped.
+- 45 unread inputs of the top are not yet listed with a reason.
+- Flat timing, insertion and skew on the routed top, the SLVT share after
+  routing, and the scan flush of the routed top (the script does not read
+  the top's netlist) are not measured.
+- `make signoff` has not run from a clean checkout; no release.
 
 ## Use
 
@@ -95,7 +106,7 @@ The project's test command, which CI runs (`.ci/run`):
     make ci
 
 It runs the installed sign-off command on the RTL and the testbench of both
-levels (lock, design, bench, mutants), the bank's flow through placement
+levels (lock, design, bench, mutants, coverage), the bank's flow through placement
 with its checks and an early sign-off run, the top's early sign-off run, and
 the project's own checks with their self-tests. Other targets:
 
@@ -103,7 +114,8 @@ the project's own checks with their self-tests. Other targets:
 |---|---|
 | `make bank-place`, `make top-place` | a level through placement |
 | `make bank-cts`, `make bank-route`, `make bank-final`, `make bank-views` | the bank's later stages and views |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages and views |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final`, `make top-views` | the top's later stages (the ECO stage runs between detailed routing and fill) and views |
+| `make top-check`, `make top-guide-map` | the top's floorplan targets with the spine's density by region; the global route's guide use over the spine |
 | `make top-router-capacity`, `make top-pin-order` | the global router's tracks over a bank; the array port's pin order |
 | `make xcheck`, `make flat-checks`, `make vt-share` | own checks |
 
