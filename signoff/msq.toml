@@ -20,9 +20,9 @@ name = "shift"
 sdc = ["constraints/msq_shift.sdc"]
 
 # PORT BUDGETS
-# The specification's port table gives the ready outputs and st_ready their own budgets. Scan inputs follow the
-# instruction port in functional mode, and scan outputs, which the SoC samples only in shift mode, keep the whole
-# cycle. Shift mode gives every port 4 ns, chain 36 on ring_clk.
+# The specification's port table gives the ready outputs and st_ready their own budgets. Scan ports follow the
+# instruction port in functional mode, where the SoC samples no scan output but every port needs a budget.
+# Shift mode gives every port 4 ns, chain 36 on ring_clk.
 [[timing.port]]
 name = ["st_ready"]
 modes = ["func"]
@@ -34,14 +34,10 @@ modes = ["func"]
 output_ns = [0.0, 0.480]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.480]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["scan_*", "arr_*", "ins_*", "ld_*", "st_*"]

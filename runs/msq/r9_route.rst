@@ -148,10 +148,11 @@ Whole sign-off run
 ``signoff run signoff/msq.toml -j 14 --record`` on that database
 (``-D flow=`` pointing at the copy), both modes, after the scan outputs'
 functional budget was set to the whole cycle (commit cb75c5e; the database
-was built against the older 480 ps, which is stricter). At the time of this
-record its last two items, the SS timing audits of each mode, had run for
-40 minutes on one thread each without an end, so the run had no verdict
-and had recorded no figures. What its finished checks found:
+was built against the older 480 ps, which is stricter). Its SS timing audits
+took 40 minutes on one thread each, and the whole run 44 minutes. It ended
+SIGNOFF FAIL and recorded its figures in runs/signoff.csv (setup -9.6 ps,
+hold -17.9 ps, die 56,935 um2, cell area 8,746.9 um2, 169.6 mW). What it
+found, by check:
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,9 @@ and had recorded no figures. What its finished checks found:
    * - routing, lvs shorts
      - the router's 624 violations: 639 entries in the sign-off's list, on the array pins' nets at the
        north edge, and 20 shorts between them (two with a supply)
+   * - sdc
+     - the scan outputs' functional output delay of 0 is refused (sign-off wants a budget above zero), so
+       the 480 ps budget is restored
    * - drc (116 of 578 windows)
      - 11,699 V6 spacing markers in the grid's M6 to M7 via arrays in the spine (add_pdn_connect needs a
        wider -cut_pitch there), and 16 markers on M4, M6, V4 and M6 bends at the north edge

@@ -32,9 +32,9 @@ placement parasitics are estimates.
 | hold at FF, 8 ps uncertainty | met | bank +6.3 ps; top -12.8 ps at FF and -17.9 ps at SS (33 and 8 endpoints) | bank r8, top r9 |
 | issue to array port, any bank | at most 7 cycles | 6 (every bank set, column and row address); the routed top's gate-level simulation passes every bench run | `msq_tb +test=latency`, top r9 |
 | sustained rate, two interleaved tiles | 2.0 rows a cycle | 2.000 (1,024 rows in 512 cycles) | `msq_tb +test=workload` |
-| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | 300.0 to 363.0 ps flat at SS, 184.0 to 254.3 ps at FF after the top's tree (placement parasitics); not yet measured on the routed top | top r9 |
-| clock skew | at most 100 ps | 63.0 ps flat at SS, 70.4 ps at FF (same estimate); inside each bank 24.4 ps | top r9, bank r8 |
-| SLVT share of cells | at most 32% | 12.5% flat (bank 15.8%, top 8.0%), placement stage | runs/flat r1 |
+| clock insertion, `clk` to every flop and macro, both levels | at most 595 ps | 283.3 to 370.8 ps flat at SS, 179.1 to 266.4 ps at FF (routed, extracted) | runs/flat r3 |
+| clock skew | at most 100 ps | 87.5 ps flat at SS, 87.3 ps at FF (routed, extracted); inside each bank 25.0 ps | runs/flat r3 |
+| SLVT share of cells | at most 32% | 14.0% flat (bank 16.4%, top 11.1%), routed | runs/flat r3 |
 | static IR drop per level | 1.5% (3% shared) | bank 1.15%; top not measured, since its supply nets are not in one piece | bank r8, top r9 |
 | outline | 2:1, long side north | 337.392 x 168.75 um (56,935 um2, goal 57,500) | top r9 |
 | bank utilization at the start | 52% | 52.4% (outline 3,959.9 um2, goal 4,050) | bank r8 |
@@ -93,10 +93,15 @@ Open, with the figures and reasons in `signoff/pending` and `runs/`:
 - The top's timing without an ECO round: setup -9.6 ps, hold -17.9 ps (SS)
   and -12.8 ps (FF), 16 slew misses. The ECO stage exists (make top-final
   runs it) but its hold repair did not finish in 25 minutes and was stopped.
-- 45 unread inputs of the top are not yet listed with a reason.
-- Flat timing, insertion and skew on the routed top, the SLVT share after
-  routing, and the scan flush of the routed top (the script does not read
-  the top's netlist) are not measured.
+- 45 unread inputs of the top are not yet listed with a reason. The scan
+  outputs' functional budget was set to zero for r9's sign-off run, which
+  sign-off refuses; the 480 ps budget is back and not yet judged on the
+  routed top.
+- Flat timing on the routed top misses inside the top only (runs/flat r3):
+  setup -9.6 ps at SS, hold -4.2 ps at SS and -12.8 ps at FF; across the
+  bank boundary it keeps +47.6 ps of setup at SS and +6.9 ps of hold at FF.
+  Flat insertion (283.3 to 370.8 ps), skew (87.5 and 87.3 ps), the SLVT
+  share (14.0%) and the routed top's scan flush pass.
 - `make signoff` has not run from a clean checkout; no release.
 
 ## Use
