@@ -79,3 +79,11 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - 1,758 (CUGR)
      -
      - 8,544
+   * - r9, per-column clock gates, routed, whole sign-off run (no ECO round)
+     - detailed route (12 passes), GDS, whole sign-off run, SIGNOFF FAIL
+     - -9.6 (sign-off, extracted, SS)
+     - -80.8
+     - -17.9 at SS, -12.8 at FF (sign-off)
+     - 1,225 (CUGR)
+     - 624 (router); 11,699 V6 spacing markers in the grid (sign-off)
+     - 8,746.9
