@@ -21,9 +21,10 @@ the front end at its centre.
 Every figure names the run that made it, and the records are in runs/. The
 bank's figures come from its sign-off run r8 (commit 7de22f2, bank RTL
 unchanged since 33a0d70). The top's come from top r9 (RTL of commit
-7312e04, flow of commit e62906d) and its whole sign-off run, which judged
-the router's own result without an ECO round, with the constraints of
-commit cb75c5e. Figures that rest on the macro's typical-only Liberty or on
+7312e04; flow of commit c196979 to global route, e62906d for detailed
+routing and cb75c5e for fill and GDS) and its whole sign-off run, which
+judged the router's own result without an ECO round, with the constraints
+of commit cb75c5e. Figures that rest on the macro's typical-only Liberty or on
 placement parasitics are estimates.
 
 | target | specification | measured | run |
