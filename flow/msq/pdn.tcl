@@ -18,9 +18,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Wider cut pitches than pdngen's own keep the V6 and V8 cuts apart. The
+# technology LEF lets V6 cuts stand 34 nm apart, where the deck wants 45.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-# Wider cut pitches than pdngen's own keep the V8 cuts apart.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID

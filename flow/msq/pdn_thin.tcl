@@ -4,15 +4,19 @@
 # tracks that cross the strap. In the spine every strap keeps the stacks of
 # every other rail of its supply, alternating from strap to strap, so that
 # each rail still meets a stack every 21.6 um and half the tracks stay open.
+# A piece of rail that would lose every stack keeps them all. The short
+# rails in the channels beside the spine's first and last rows cross a
+# single strap of their supply, and would otherwise float.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
 set spine_bottom [[[$block findInst u_bank4] getBBox] yMax]
 set spine_top [[[$block findInst u_bank0] getBBox] yMin]
 set reach [ord::microns_to_dbu 0.06]
-set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set stack_layers {M2 M3 M4 M5 M6}
 set removed 0
+set whole_pieces 0
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -49,24 +53,111 @@ foreach net_name {VDD VSS} {
         }
       }
       if {$strap_index < 0} continue
-      set rail [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $half_row)}]
+      set rail [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $row_height)}]
       dict lappend stacks "$strap_index $rail" $box
     }
   }
 
-  set rails_of [dict create]
-  foreach key [dict keys $stacks] {
-    dict lappend rails_of [lindex $key 0] [lindex $key 1]
+  # Rail pieces on M2
+  set pieces [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} continue
+      set rail [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $row_height)}]
+      dict lappend pieces $rail [list [$box xMin] [$box xMax]]
+    }
   }
-  dict for {strap_index rails} $rails_of {
-    set ordered [lsort -integer -unique $rails]
-    for {set index 0} {$index < [llength $ordered]} {incr index} {
-      if {($index + $strap_index) % 2 == 0} continue
-      foreach box [dict get $stacks "$strap_index [lindex $ordered $index]"] {
+
+  # Each piece's straps
+  set straps_of [dict create]
+  dict for {key boxes} $stacks {
+    lassign $key strap_index rail
+    set first_box [lindex $boxes 0]
+    set centre [expr {([$first_box xMin] + [$first_box xMax]) / 2}]
+    set piece "$rail none"
+    if {[dict exists $pieces $rail]} {
+      foreach span [dict get $pieces $rail] {
+        lassign $span left right
+        if {$left <= $centre && $centre <= $right} {
+          set piece "$rail $left"
+          break
+        }
+      }
+    }
+    dict lappend straps_of $piece $strap_index
+  }
+
+  # Alternate by rail and strap
+  # Rails are counted across the spine, not strap by strap. Counted by strap,
+  # the short channel rails shifted the count at the three straps in the
+  # channels, and about half the VDD rails went 43 um without a stack.
+  set ordered [lsort -integer -unique [lmap piece [dict keys $straps_of] {lindex $piece 0}]]
+  dict for {piece strap_indices} $straps_of {
+    set rail [lindex $piece 0]
+    set ordinal [lsearch -exact -integer -sorted $ordered $rail]
+    set dropped {}
+    foreach strap_index $strap_indices {
+      if {($ordinal + $strap_index) % 2} {
+        lappend dropped $strap_index
+      }
+    }
+    if {[llength $dropped] == [llength $strap_indices]} {
+      incr whole_pieces
+      continue
+    }
+    foreach strap_index $dropped {
+      foreach box [dict get $stacks "$strap_index $rail"] {
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
 }
-puts "spine via stacks: $removed shapes removed"
+puts "spine via stacks: $removed shapes removed, $whole_pieces rail pieces keep every stack"
+
+# ROW STUB RAILS
+# The rails of the row stubs under the banks are cut away by pdngen, except
+# where a stub's outer rail lies on the bank's edge. Such a piece reaches
+# no strap and holds no cell, so it is removed with the pin that pdngen drew
+# on it at the die's edge.
+proc under_bank {box bank_box row_height} {
+  return [expr {[$box xMin] >= [$bank_box xMin] && [$box xMax] <= [$bank_box xMax]
+    && [$box yMin] >= [$bank_box yMin] - $row_height && [$box yMax] <= [$bank_box yMax] + $row_height}]
+}
+
+set stub_shapes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "msq_bank"} continue
+  set bank_box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] in {M1 M2} && [under_bank $box $bank_box $row_height]} {
+          odb::dbBPin_destroy $bpin
+          incr stub_shapes
+          break
+        }
+      }
+    }
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        if {[under_bank $box $bank_box $row_height]} {
+          odb::dbSBox_destroy $box
+          incr stub_shapes
+        }
+      }
+    }
+  }
+}
+puts "row stub rails: $stub_shapes shapes and pins removed"

@@ -43,7 +43,9 @@ puts "channel rows removed: $rows, with $taps taps; row stubs under the banks in
 # TRUNK ROWS
 # Two rows at the middle of the centre channel's north half hold the clock
 # trunk's buffer, which a script places after the tree is built. A hard
-# blockage keeps every other cell out of them.
+# blockage keeps every other cell out of them. The rows are made after tap
+# insertion, so each gets a tap at both ends here, as tapcell gives the
+# spine's rows.
 set east [[$block findInst u_bank2] getBBox]
 set west [[$block findInst u_bank1] getBBox]
 set halo [ord::microns_to_dbu 1.0]
@@ -52,9 +54,23 @@ set left [expr {(([$west xMax] + $halo - [$core xMin] + $site_width - 1) / $site
 set sites [expr {([$east xMin] - $halo - $left) / $site_width}]
 set middle [expr {([$north yMin] + [$north yMax]) / 2}]
 set first [expr {[$core yMin] + (($middle - [$core yMin]) / $height) * $height}]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set trunk_taps 0
 for {set y $first} {$y < $first + 2 * $height} {incr y $height} {
   set orient [expr {(($y - [$core yMin]) / $height) % 2 ? "MX" : "R0"}]
-  odb::dbRow_create $block trunk_$y $site $left $y $orient HORIZONTAL $sites $site_width
+  set row [odb::dbRow_create $block trunk_$y $site $left $y $orient HORIZONTAL $sites $site_width]
+  set right [expr {[[$row getBBox] xMax] - [$tap_master getWidth]}]
+  foreach {side x} [list west $left east $right] {
+    set tap [odb::dbInst_create $block $tap_master TAP_trunk_${y}_$side]
+    $tap setOrient $orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus LOCKED
+    incr trunk_taps
+  }
 }
-set blockage [odb::dbBlockage_create $block $left $first [expr {$left + $sites * $site_width}] [expr {$first + 2 * $height}]]
-puts [format "trunk rows: %d sites at (%.3f, %.3f)" $sites [ord::dbu_to_microns $left] [ord::dbu_to_microns $first]]
+
+# The blockage stops short of the taps, since the legalizer's check takes a
+# cell under a blockage as placed outside any row.
+set blockage [odb::dbBlockage_create $block [expr {$left + [$tap_master getWidth]}] $first \
+  [expr {$left + $sites * $site_width - [$tap_master getWidth]}] [expr {$first + 2 * $height}]]
+puts [format "trunk rows: %d sites at (%.3f, %.3f), %d taps" $sites [ord::dbu_to_microns $left] [ord::dbu_to_microns $first] $trunk_taps]
