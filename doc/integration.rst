@@ -327,6 +327,15 @@ the ring's chain is on bit 36, clocked by ``ring_clk``. Chains shift at
 flop to flop, so the tester must take each chain's parity from the scan
 netlist.
 
+The chip's test controller connects ``scan_in`` and ``scan_out`` to the
+tester only in test mode. In functional mode it holds ``scan_en`` low, so
+no flop takes its scan input, and nothing samples ``scan_out``. The scan
+ports are therefore budgeted only in shift mode (plan, Port budgets). The
+functional constraints give chains 0 to 35 a nominal 1 ps each way,
+because sign-off wants an outside delay above zero on every port.
+Chip-level timing in functional mode should likewise hold ``scan_en``
+at 0 and leave the scan outputs unsampled.
+
 Partition budgets
 -----------------
 

@@ -148,8 +148,10 @@ from one, with the single exception of ``st_ready`` (see Stores).
 Scan chains 0 to 31 are the banks' (bank b, chain k on bit 4b+k), chains 32
 to 35 are the top's own core-clock chains, and chain 36 is the ring chain.
 Scan is inserted after synthesis, so in the RTL the scan outputs are tied low.
-In functional mode the SoC does not sample the scan outputs: its test
-controller captures them only in shift mode.
+The chip's test controller connects the chains to the tester only in test
+mode. In functional mode it holds ``scan_en`` low, so no flop takes its scan
+input, and nothing on the chip samples ``scan_out``. The scan ports are
+therefore timed against the chip only in shift mode (plan, Port budgets).
 
 Pin edges and layers are listed in the integration notes (Outline and
 edges). ``rst_n`` is on M7 at the south edge, within the channel between bank
@@ -191,7 +193,8 @@ An instruction is one 64-bit word on ``ins_data``.
      - 0: FP32, 1: BF16 pairs widened to FP32
    * - 63:21
      -
-     - reserved, ignored
+     - reserved. The block does not read these bits, so any value is
+       accepted.
 
 .. list-table::
    :header-rows: 1
@@ -298,10 +301,24 @@ tag unchanged as well.
 The array returns each valid slot exactly four cycles after it left: a slot
 on ``arr_rd_*`` in cycle t comes back on ``arr_wb_*`` in cycle t + 4 in the
 same slot, with ``arr_wb_tag`` equal to bits 6:0 of the operand tag.
-``arr_wb_row`` is written to the tile row that the tag names, in the bank
-set of its slot (tag bit 6 equals the slot and is not read). Results are
-never stalled. A result that arrives while the core is in reset, or in the
-eight cycles after, is discarded.
+Results are never stalled. A result that arrives while the core is in reset,
+or in the eight cycles after, is discarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - field
+     - meaning
+   * - ``arr_wb_valid[s]``
+     - slot s returns a result in this cycle
+   * - ``arr_wb_row`` slot s
+     - the updated row, written at the tag's row address in bank set s
+   * - ``arr_wb_tag`` slot s, bit 6
+     - bank set, equal to s. The slot alone selects the bank set, so this
+       bit (``arr_wb_tag[6]`` and ``arr_wb_tag[13]``) is not read.
+   * - ``arr_wb_tag`` slot s, bits 5:0
+     - row address in the bank set
 
 Loads
 -----
