@@ -72,3 +72,32 @@ foreach inst [$block getInsts] {
 if {$north_strips != 4} {
   error "bank edge strips: $north_strips strips closed on the north edge, where its four banks need one each"
 }
+
+# CUGR SIGNAL LAYERS
+# This build's CUGR takes the signal layer range one level high. Given M2 to
+# M7 it puts no signal wire on M2, and every short connection in the spine
+# climbs to M3 and M4 instead. So its route is given M1 to M7, which it routes
+# on M2 to M7, and the block's own range, which the later stages read, is put
+# back at once. A build without the fault would route on M1 here, and the
+# stage stops on the first such wire.
+rename global_route msq_global_route
+proc global_route {args} {
+  if {"-use_cugr" ni $args} {
+    return [msq_global_route {*}$args]
+  }
+  set_routing_layers -signal M1-$::env(MAX_ROUTING_LAYER)
+  set failed [catch {msq_global_route {*}$args} result options]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {$failed} {
+    return -options $options $result
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] eq "M1" && max([$box dx], [$box dy]) > 1.5 * min([$box dx], [$box dy])} {
+        error "global route: [$net getName] has a wire on M1"
+      }
+    }
+  }
+  return $result
+}
