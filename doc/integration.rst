@@ -72,18 +72,21 @@ high bits first. East of ``clk``: ``arr_rd_valid[1]``,
 ``arr_rd_tag[9]`` to ``[17]``, ``arr_rd_a[32]`` to ``[63]``,
 ``arr_wb_valid[1]`` and ``arr_wb_tag[7]`` to ``[13]``. The group widens past
 the channel only as far as its tracks require, and the pins of columns 1 and
-2 stop short of it. In the floorplan of top r9 it reaches about 1.4 um past
-each side of the channel.
+2 stop short of it. In top r10 it reaches 1.44 um past the channel's west
+side and 1.42 um past its east side.
 
 These notes give the order and the rules that place it, not coordinates.
 The coordinates come from the routed database: ``make top-pin-order`` reads
 the routed top (or the database named by ``MSQ_ODB``) and writes
 ``build/views/msq/array_pins.csv``, one line a pin in order from west to
-east. It stops with an error and writes nothing if an
-array port has no pin, has more than one shape or stands off the north edge,
-or if the database holds an ``arr_*`` port that the interface does not
-define. ``make top-pin-order-test`` moves one pin to the south edge and
-expects exactly that fault.
+east. It stops with an error and writes nothing if an array port has no
+pin, has more than one shape, stands off the north edge, lies on a layer
+other than M7 or off the M7 tracks, or stands out of the order above, or if
+the database holds an ``arr_*`` port that the interface does not define.
+``make top-pin-order-test`` breaks two copies of the database and expects
+exactly their faults. In the first, one pin is moved to the south edge and
+another half a track east. In the second, two neighbouring pins change
+places and a third is moved to M6.
 
 .. list-table::
    :header-rows: 1
@@ -112,11 +115,30 @@ expects exactly that fault.
        ``valid``, or the tag field (``fmt``, ``zero_acc``, ``bank_set``,
        ``row_address``) as named in the interface document (Array port)
 
-The first line of the file names the script and the database it came from.
-The pins are placed in the floorplan stage and the later stages keep them
-where they are, so a file taken from a floorplanned database of the current
-outline already shows them where they will stay. The file that goes to the
-array team is written from the routed top.
+The first line of the file names the script, the commit it was run from
+and the database. The pins are placed in the floorplan stage and the later
+stages keep them where they are, so a file taken from a floorplanned
+database of the current outline already shows them where they will stay.
+The file that goes to the array team is written from the routed top.
+
+Facing pins
+^^^^^^^^^^^
+
+Each of our array pins is an M7 rectangle 0.032 um wide and 0.4 um deep
+that ends at the die edge (y = 168.75 um), centred on an M7 track. The M7
+tracks are vertical at x = 0.016 + 0.064k um, so the pitch is 0.064 um.
+In top r10 the 2,660 pins run from x = 1.040 to 336.336 um, all centred
+at y = 168.55 um. Neighbours stand one track apart (0.064 um) 1,130 times
+and two tracks apart (0.128 um) 1,465 times. The gaps of 0.19 to 0.9 um lie
+at our M7 supply straps and beside the centre group, ``clk`` stands in the
+1.92 um gap at the middle, and the two gaps of 11.712 um span the channels
+between columns 0 and 1 and between columns 2 and 3.
+
+The array's facing pins must therefore be on M7, centred on exactly the x
+of the file so that each wire continues on its own track across the edge,
+and no wider than 0.032 um, because neighbours one track apart leave only
+M7's minimum spacing of 0.032 um between them. No two facing pins can be
+closer than one track.
 
 Clock
 -----
@@ -339,36 +361,69 @@ at 0 and leave the scan outputs unsampled.
 Partition budgets
 -----------------
 
-The bank is signed off against these budgets in its own constraints, and
-the top times the bank through the Liberty views of that routed bank (bank
-r8, 75.6 x 52.38 um, whole sign-off run, SIGNOFF PASS). Port delays count
-from the bank's mean clock arrival at its leaves.
+The bank is signed off alone against the budgets below, which its own
+constraints and sign-off limits carry, and the top times the bank through
+the bank's Liberty views. The bank's port delays count from its own mean
+clock arrival at its registers, so its insertion is not part of them. The
+flat checks then time both levels together, with every bank's netlist and
+SPEF in place, and hold the whole design to the specification's limits.
+
+The bank's figures are those of its whole sign-off run (bank r8, 75.6 x
+52.38 um, SIGNOFF PASS). For top r10 the bank was rebuilt from the same
+inputs, and its sign-off run passed again with the same figures. The flat
+figures are from ``scripts/clock_insertion.sh`` and
+``scripts/flat_timing.sh`` on the hand-off netlists and SPEF of top r10
+(see Views), both levels with the flows' own extraction, so they are not
+sign-off figures.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 27 26 27
 
    * - budget
-     - value
-     - met at the bank's sign-off
-   * - outside delay on the bank's inputs (requests, writes, ``rst_n``)
-     - 760 ps
-     - setup +22.7 ps at SS, from ``rst_n``; hold +21.4 ps at FF
+     - in the bank's constraints
+     - bank alone (bank r8)
+     - across both levels (top r10)
+   * - request, write and reset inputs
+     - input delay 760 ps max and 0 min in ``func``, 5,000 ps max in
+       ``shift``, from the bank's mean clock arrival
+     - setup +22.7 ps at SS (``rst_n``), hold +21.4 ps at FF
        (``wr_acc_data[96]``)
-   * - outside delay on the bank's outputs (slices)
-     - 700 ps
-     - setup +61.9 ps at SS (``rd_b_data[31]``); hold +49.6 ps at FF
+     - worst path across a bank edge in either direction: setup +281.6 ps
+       at SS (``u_wb`` into ``u_bank7``), hold +15.1 ps at SS and -6.6 ps
+       at FF (a slice of ``u_bank5`` into the crossbar)
+   * - slice outputs
+     - output delay 700 ps max and 0 min in ``func``, 5,000 ps max in
+       ``shift``
+     - setup +61.9 ps at SS (``rd_b_data[31]``), hold +49.6 ps at FF
        (``rd_a_data[51]``)
+     - as above
    * - clock insertion inside the bank, from its clock pin
-     - 220 ps
-     - 162.6 ps mean at SS (122.2 ps at TT, 100.9 ps at FF)
-   * - skew inside the bank
-     - part of the 100 ps across both levels
-     - 24.4 ps; the port registers within 13.1 ps of the mean
-   * - static IR drop inside the bank
-     - 1.5%
+     - none in the constraints: 220 ps of the specification's 595 ps
+       (280 ps in the top, 95 ps of margin)
+     - 162.6 ps mean at SS with a BUFx4 on the clock port (122.2 ps at TT,
+       100.9 ps at FF)
+     - 136.0 to 161.4 ps at SS and 87.8 to 104.3 ps at FF. From ``clk``
+       to every flop and macro clock pin 277.5 to 350.7 ps at SS, 172.4 to
+       237.3 ps at FF
+   * - skew
+     - port registers within 30 ps of the bank's mean arrival (plan, Bank
+       port budgets), inside the 100 ps across both levels
+     - 24.4 ps, port registers within 13.1 ps of the mean
+     - 25.0 ps inside each bank at SS and 16.2 ps at FF. Across both levels
+       73.2 ps at SS and 65.0 ps at FF
+   * - static IR drop
+     - 1.5% of the 3% (sign-off limit of the bank), with 2 mW for each
+       macro
      - 0.92% on ``VDD``, 1.15% on ``VSS`` (estimate), fed at the 70 points
        for each supply where the top's M7 straps cross the bank's M6 strap
        pins
+     - the top's share is 1.5% too, and its figure comes from the release
+       run's sign-off of the top
+
+Top r10 had no ECO round, which repairs hold on the routed top, so its hold
+miss across the bank edge at FF is not the closing figure. The release run
+gives the flat figures of the closing database.
 
 Two copies on the SoC
 ---------------------
@@ -382,31 +437,169 @@ Views
 -----
 
 ``make top-views`` writes the hand-off views of the routed top into
-``build/views/msq/``, and ``make top-pin-order`` adds the array pin order.
-The top has not been routed yet, so none of these views has been written
-from it.
+``build/views/msq/``. It brings the top's flow to its final stage and then
+runs ``flow/msq/views.tcl`` once for each mode and corner, six OpenROAD
+sessions that each load a single corner. With several corners loaded,
+``write_timing_model`` would give the fast view the slow corner's delays
+and hide its hold misses. ``MSQ_RESULTS`` may name the results folder of
+another routed top, and the flow is then not run. ``make top-pin-order``
+adds the array pin order.
+
+The figures in this section and in the partition budgets come from top
+r10's detailed route, which was taken through fill and the final stage
+without an ECO round and then through ``make top-views``,
+``make top-pin-order`` and the checks below. No sign-off run was made on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - view
+     - file in ``build/views/msq/``
+     - source
+   * - GDS, banks merged
+     - ``msq.gds``
+     - the top's final GDS, into which the final stage merges the bank's
+       GDS (the kit's register file has no layout)
+   * - LEF abstract
+     - ``msq.lef``
+     - ``write_abstract_lef`` on the routed top
+   * - gate netlists
+     - ``msq.v``, ``msq_bank.v``
+     - the routed top, and the bank's final netlist
+   * - SPEF
+     - ``msq.spef``, ``msq_bank.spef``
+     - each level's extraction at the end of its flow
+   * - Liberty timing models
+     - ``msq_MODE_CORNER.lib``
+     - ``write_timing_model``, for MODE ``func`` or ``shift`` and CORNER
+       ``slow`` (SS), ``typ`` (TT) or ``fast`` (FF)
+   * - constraints
+     - ``msq_MODE_CORNER.sdc``
+     - ``write_sdc``, with every figure resolved
+   * - array pin order
+     - ``array_pins.csv``
+     - ``flow/msq/pin_order.tcl``
+
+The register file in the bank has only a typical Liberty view, so every
+timing and power figure that rests on it is an estimate.
+
+Constraints
+^^^^^^^^^^^
+
+Our constraints count every port delay from the register nearest the mean
+clock arrival, which a helper of the sign-off tool finds and hands to
+OpenSTA as ``-reference_pin``. The hand-off constraints are what OpenSTA
+writes after reading ours, with each such delay turned into a number from
+the clock edge at the port. The reference register's clock arrival is
+added to an input delay and taken from an output delay, its late arrival
+for ``-max`` and its early arrival for ``-min``, with the 5% OCV derates.
+Since the arrival differs by corner, each mode has a file for each corner.
+The files source nothing, contain only SDC commands, and name the script,
+its commit and the database on their first line.
+
+The reference registers' clock arrivals in top r10 are listed below. At
+SS the 375 ps array input budget is thus written as 701.9 ps for ``-max``
+and 280.4 ps for ``-min``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file under ``build/views/msq/``
-   * - GDS
-     - ``msq.gds``
-   * - LEF abstract
-     - ``msq.lef``
-   * - Liberty, by mode and corner
-     - ``msq_{func,shift}_{slow,typ,fast}.lib``
-   * - netlist
-     - ``msq.v``
-   * - SPEF
-     - ``msq.spef``
-   * - SDC, by mode
-     - ``msq_func.sdc``, ``msq_shift.sdc``
-   * - array pin order
-     - ``array_pins.csv``
+   * - clock
+     - SS, late / early
+     - TT, late / early
+     - FF, late / early
+   * - ``clk``
+     - 326.9 / 280.4 ps
+     - 251.7 / 217.2 ps
+     - 213.5 / 184.6 ps
+   * - ``ring_clk``
+     - 82.9 / 71.0 ps
+     - 70.3 / 60.8 ps
+     - 63.7 / 55.5 ps
 
-Each Liberty view is written in a session with one corner loaded, from
-constraints without a driving cell on the clock ports. The register-file
-macro has only a typical Liberty view, so every timing and power figure that
-depends on it is an estimate, and its delays are derated by 10% each way.
+The clock ports have no driving cell in these files, as in the timing
+models, because ``write_timing_model`` would count a clock port's driver
+into every arc. The chip's clock tree drives ``clk`` and ``ring_clk``. The
+data inputs keep their BUFx4 drivers and the outputs their 10 fF loads.
+
+In shift mode OpenSTA gives a gated register no rising clock edge while
+the gate's SE pin is held at 1, because the kit's clock gate then has only
+a falling arc. Our sessions therefore leave the gates' SE pins unknown
+(``set_logic_dc``) before they read the constraints. This is a workaround
+for the tool and is not in the hand-off files, so a chip that times our
+netlist in shift mode with OpenSTA needs the same line.
+
+Timing models
+^^^^^^^^^^^^^
+
+Each model is written from the routed top with its SPEF and the bank's
+Liberty view of the same corner. The library's comment names the script,
+its commit and the database. The models carry no OCV derate, so the chip
+applies its own. The clock pins carry the tree's shortest and longest
+paths as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+``write_timing_model`` gives every output a single clock-to-output arc and
+times it with the load set aside, adding the load through the driver's
+table only, so the wire from the port buffer to the pin is missing. The
+views script therefore moves each output's tables so that, at the
+constraints' 10 fF, they give the arrival timed at the port: the latest in
+the slow and typical views and the earliest in the fast view. The slow
+view serves setup and the fast view serves hold. In top r10 an output's
+earliest arrival at SS came up to 31.0 ps before the slow view's arc, and
+its latest arrival at FF up to 16.9 ps after the fast view's (``ld_ready``
+in both cases). Hold at SS and setup at FF on our outputs are therefore not
+modelled, and a chip that checks them must allow these margins or time our
+netlist.
+
+Liberty check
+^^^^^^^^^^^^^
+
+``make top-liberty-check`` times the routed top flat at its ports, in
+OpenSTA, from ``msq.v`` with ``msq.spef`` and the bank's Liberty views,
+through the hand-off constraints, in each mode at SS and FF. It takes the
+worst path of each port group (``arr_*``, ``ins_*``, ``ld_*``, ``st_*``,
+``ring_*``, ``scan_*``) in each direction and check, times that path's port
+again from (or to) each edge, and compares the result with the model's arc
+at the port, without OCV on either side. An input's figure is its data
+delay less the clock delay at the capturing register, plus the setup time
+(for hold, the clock delay plus the hold time less the data delay). An
+output's figure is clock to pin at 10 fF. The two must agree within 3 ps.
+The check also holds the worst slack of each group under the hand-off
+constraints, with OCV, to the slack that the views session found under our
+own constraints, within 0.5 ps.
+
+A missing arc, a line of a model that fits no Liberty form, a hand-off file
+that names no writer or holds a command outside SDC or a reference pin, and
+a flat session that does not finish are faults as well.
+``make top-liberty-check-test`` gives the check a functional slow model
+with three faults (every load-port setup arc 40 ps too large, the store
+outputs' arcs removed, and a line that fits no Liberty form) and expects
+exactly those.
+
+On top r10 the check judged 144 paths and found no fault. The 48 group
+slacks under the hand-off constraints equal those under ours to 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - paths judged
+     - largest difference
+     - output sides not modelled, largest gap
+   * - ``func``, SS
+     - 36
+     - 0.0 ps
+     - 12, hold 31.0 ps (``ld_ready``)
+   * - ``func``, FF
+     - 36
+     - 0.0 ps
+     - 12, setup 16.9 ps (``ld_ready``)
+   * - ``shift``, SS
+     - 36
+     - 0.0 ps
+     - 12, hold 31.0 ps (``ld_ready``)
+   * - ``shift``, FF
+     - 36
+     - 0.0 ps
+     - 12, setup 16.9 ps (``ld_ready``)

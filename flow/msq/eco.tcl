@@ -1,30 +1,166 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
-set block [ord::get_db_block]
+set script_folder [file dirname [file normalize [info script]]]
+set started [clock seconds]
+proc minutes {} {
+  format "%.1f min" [expr {([clock seconds] - $::started) / 60.0}]
+}
 
-# TIMING ON EXTRACTED PARASITICS
-# The port budgets count from the registers' mean clock arrival, as after the tree.
+# SIGN-OFF TIMING
+# Parasitics are extracted in a session of their own, since extract_parasitics drops the router's patches from the
+# database that it works on. Each mode and corner is then timed in a session of its own, as sign-off times them,
+# because with several corners loaded the port budgets' reference register is a compromise between the corners.
+# The sessions run side by side on one thread each.
+set scratch [expr {[info exists ::env(MSQ_ECO_DIR)] ? $::env(MSQ_ECO_DIR) : "$::env(OBJECTS_DIR)/eco"}]
+file mkdir $scratch
+set ::env(MSQ_ECO_DIR) $scratch
+proc signoff_timing {label odb} {
+  set spef $::env(MSQ_ECO_DIR)/$label.spef
+  file delete -force $spef
+  set ::env(MSQ_ODB) $odb
+  set ::env(MSQ_SPEF) $spef
+  set log $::env(MSQ_ECO_DIR)/${label}_extract.log
+  if {[catch {exec openroad -no_init -no_splash -threads 1 -exit $::script_folder/eco_extract.tcl >& $log} message]} {
+    error "eco: extraction of $odb failed ($log): $message"
+  }
+  if {![file exists $spef] || [catch {exec grep -c {^\*D_NET} $spef} nets] || $nets == 0} {
+    error "eco: $spef holds no nets"
+  }
+  puts "eco: $nets nets extracted from $odb, [minutes]"
+
+  set ::env(MSQ_LABEL) $label
+  set sessions {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set ::env(MSQ_MODE) $mode
+      set ::env(MSQ_CORNER) $corner
+      set ::env(MSQ_SDC) [regsub {_func\.sdc$} $::env(MSQ_FLOW_SDC) _$mode.sdc]
+      set log $::env(MSQ_ECO_DIR)/${label}_${mode}_$corner.log
+      set pipe [open "|openroad -no_init -no_splash -threads 1 -exit $::script_folder/eco_timing.tcl >& $log" w]
+      lappend sessions $pipe $log
+    }
+  }
+  set failed {}
+  foreach {pipe log} $sessions {
+    if {[catch {close $pipe}]} {
+      lappend failed $log
+    }
+    foreach line [split [exec cat $log] \n] {
+      if {[string match "eco *" $line]} {
+        puts $line
+      }
+    }
+    if {[catch {exec grep -q {: done$} $log}] && $log ni $failed} {
+      lappend failed $log
+    }
+  }
+  if {[llength $failed]} {
+    error "eco: timing sessions failed: $failed"
+  }
+  puts "eco: timed, [minutes]"
+  return $spef
+}
+
+set source [expr {[info exists ::env(MSQ_ODB)] ? $::env(MSQ_ODB) : "$::env(RESULTS_DIR)/5_2_route_drt.odb"}]
+set spef [signoff_timing before $source]
+
+# REPAIR SESSION
+# Both corners at once, on the extracted parasitics and the functional constraints as signed off, read in the same
+# order as in the sessions above.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $source
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+unset -nocomplain ::env(MSQ_SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(MSQ_FLOW_SDC)
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco before:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+source $::env(MSQ_FLOW_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc repair_figures {label} {
+  foreach corner $::env(CORNERS) {
+    foreach {side check} {max setup min hold} {
+      # A search frees the path ends of the one before.
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      set figures [list [sta::time_sta_ui [$worst slack]] [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [$worst pin]]]
+      set missed [llength [find_timing_paths -path_delay $side -scenes $corner -group_path_count 10000000 -slack_max 0]]
+      lassign $figures slack from to
+      puts [format "eco %s repair timer %s %s: %.3f ps, %d endpoints missing, %s to %s" $label $corner $check \
+        $slack $missed $from $to]
+    }
+  }
+}
+repair_figures before
+
+# A timing run on another database stops here and writes nothing.
+if {[info exists ::env(MSQ_TIMING_ONLY)]} {
+  exit
+}
 
 # REPAIR
-# Only new and resized cells may move. Their nets lose their wires and are routed again, globally and in detail,
-# in five passes of the router at most.
+# Only new and resized cells may move. Their nets lose their wires and are routed again, globally and in detail.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-source $::env(MSQ_ROOT)/flow/common/hold_cells.tcl
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+source [file join $script_folder .. common hold_cells.tcl]
 
+# The resizer keeps the extracted parasitics and estimates only the nets that it changes. A hold repair with a margin
+# that nothing misses changes nothing, but it sets up the placer's grid, which every new or resized cell is snapped
+# to. Without it the first port buffer stops the session (SIGFPE in pointOffMacro).
+est::set_parasitics_src detailed_routing
+repair_timing -hold -hold_margin -1000
+
+# PORT BUFFERS
+# buffer_ports passed over a few inputs, whose first cell then sets their slew and hold. Each gets a buffer at its
+# pin, which legalization moves into the core.
+set dbu [$block getDefUnits]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} continue
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_input_buffer \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  puts "eco: port buffer on [$bterm getName]"
+}
+
+# SLEW, SETUP AND HOLD
+# Only the nets that the repair changes have global routes, and rebuffering an untouched net stops on its missing
+# route (RSZ-0074). Slew repair therefore estimates its new nets as placed, and setup repair only changes cells.
+# It neither removes buffers nor swaps pins, because the rerouting below finds the nets to route again by the
+# cells that are new or changed.
+est::set_parasitics_src placement
+repair_design -slew_margin 5 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_pin_swap -verbose
+repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+puts "eco: repaired, [minutes]"
+repair_figures repaired
+
+# PLACEMENT AND ROUTING
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -40,34 +176,77 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set rerouted 0
+
+set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set rerouted [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
   }
 }
 global_connect
-global_route -end_incremental
-puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again"
 
-# A round with nothing to mend keeps the router's own wiring.
+# The incremental routes come from FastRoute, which takes M7 over a bank as blocked where CUGR routed the top, so
+# the changed nets meet overflow that they cannot remove. Their guides are kept after a few passes, and the detailed
+# router finds the tracks.
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again, [minutes]"
+
+# A round with nothing to mend keeps the router's own wiring. The router's other violations, which it left on nets
+# that this stage does not touch, are counted but do not stop the stage.
 if {[llength $changed]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 5 -verbose 1
+  set drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+  file delete -force $drc
+  set route [list detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 3 -verbose 1]
+  set route_log $::env(LOG_DIR)/5_2_route_eco_drt.log
+
+  # The router may rip up a net that this stage did not touch and then stop on one of its pins without an access
+  # point (DRT-1231). That net loses its wires too, and the router starts again, three times at most.
+  set attempt 1
+  while {[catch {tee -file $route_log $route} message]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_log]]
+    if {![llength $pins] || $attempt == 3} {
+      error "eco: detailed routing failed: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set net [[[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]] getNet]
+      dict set rerouted [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: [$net getName] at $pin loses its wires, [minutes]"
+    }
+    incr attempt
+  }
+  set touched {}
+  set others 0
+  if {[file exists $drc]} {
+    foreach {line name} [regexp -all -inline -line {net:(\S+)} [exec cat $drc]] {
+      if {[dict exists $rerouted $name]} {
+        dict incr touched $name
+      } else {
+        incr others
+      }
+    }
+  }
+  puts "eco: router violations, [dict size $touched] rerouted nets and $others entries on other nets, [minutes]"
+  if {[dict size $touched]} {
+    error "eco: router violations on the rerouted nets [lrange [dict keys $touched] 0 19]"
+  }
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco after:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+puts "eco: routed, [minutes]"
+
+# TIMING AFTER REPAIR
+signoff_timing after $::env(RESULTS_DIR)/5_2_route.odb
+puts "eco: done, [minutes]"

@@ -30,15 +30,23 @@ top-stale:
 
 # ECO STAGE
 # Timing is repaired on the routed database with extracted parasitics, before fill. It starts from the detailed
-# router's own result and runs again when that result or the script changes.
+# router's own result and runs again when that result or one of its scripts changes.
 TOP_ECO_SUM = $(TOP_RESULTS)/5_2_route.eco
 .PHONY: top-drt top-eco
 top-drt: top-stale
 	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
 top-eco: top-drt
-	@sum=$$(cat flow/msq/eco.tcl $(TOP_RESULTS)/5_2_route_drt.odb | sha256sum | cut -c1-64); \
+	@sum=$$(cat flow/msq/eco.tcl flow/msq/eco_timing.tcl flow/msq/eco_extract.tcl $(TOP_RESULTS)/5_2_route_drt.odb | sha256sum | cut -c1-64); \
 	if [ -f $(TOP_ECO_SUM) ] && [ "$$(cat $(TOP_ECO_SUM))" = "$$sum" ]; then echo "eco: current"; exit 0; fi; \
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco && echo $$sum > $(TOP_ECO_SUM)
+
+# The ECO stage's timing alone, for any routed database MSQ_ODB: each mode at SS and FF as signed off, and the repair
+# session's own figures. It writes no database.
+.PHONY: top-eco-timing
+top-eco-timing:
+	$(if $(MSQ_ODB),,$(error top-eco-timing needs MSQ_ODB, the routed database to time))
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/eco.tcl MSQ_ODB=$(abspath $(MSQ_ODB)) MSQ_TIMING_ONLY=1 \
+	  MSQ_ECO_DIR=$(TOP_WORK)/eco_timing RUN_LOG_NAME_STEM=eco_timing
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-repair top-cts top-grt top-route top-final top-clean
 top-synth:
@@ -124,17 +132,22 @@ ci-top: top-clean
 	$(MAKE) top-check TOP_BANK_VIEWS=$(TOP_EARLY_BANK)
 	$(MAKE) top-check-test TOP_BANK_VIEWS=$(TOP_EARLY_BANK)
 
-# Hand-off views of the routed top: GDS, LEF abstract, netlist, SPEF, the constraints of each mode, and a Liberty
-# timing model for each mode at SS, TT and FF, one corner a session
-TOP_VIEWS = $(CURDIR)/build/views/msq
-.PHONY: top-views
-top-views: top-final
-	mkdir -p $(TOP_VIEWS)
-	for mode in func shift; do for corner in slow typ fast; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/views.tcl CORNERS=$$corner MSQ_VIEW=1 MSQ_MODE=$$mode \
-	    MSQ_MODE_SDC=$(CURDIR)/constraints/msq_$$mode.sdc MSQ_VIEWS=$(TOP_VIEWS) \
-	    RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
-	done; done
+# Hand-off views of the routed top: GDS, LEF abstract, netlists and SPEF of both levels, and for each mode the
+# constraints and a Liberty timing model at SS, TT and FF, one mode and corner a session. MSQ_RESULTS names the
+# results of another routed top, and the flow is then not run.
+TOP_VIEWS        = $(CURDIR)/build/views/msq
+TOP_VIEW_RESULTS = $(or $(MSQ_RESULTS),$(TOP_RESULTS))
+TOP_VIEW_RECORD  = $(TOP_WORK)/views
+TOP_VIEW_NAMES   = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+.PHONY: top-views top-views-source $(addprefix top-view-,$(TOP_VIEW_NAMES))
+top-views: $(addprefix top-view-,$(TOP_VIEW_NAMES))
+top-views-source: $(if $(MSQ_RESULTS),,top-final)
+$(addprefix top-view-,$(TOP_VIEW_NAMES)): top-view-%: top-views-source
+	mkdir -p $(TOP_VIEWS) $(TOP_VIEW_RECORD)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/views.tcl CORNERS=$(lastword $(subst _, ,$*)) \
+	  MSQ_MODE=$(firstword $(subst _, ,$*)) MSQ_VIEW=1 MSQ_MODE_SDC=$(CURDIR)/constraints/msq_$(firstword $(subst _, ,$*)).sdc \
+	  MSQ_RESULTS=$(TOP_VIEW_RESULTS) MSQ_VIEWS=$(TOP_VIEWS) MSQ_VIEWS_RECORD=$(TOP_VIEW_RECORD) \
+	  RUN_LOG_NAME_STEM=views_$* > $(TOP_VIEW_RECORD)/views_$*.log 2>&1
 
 # FastRoute's blocked tracks over a bank and over the spine, for the top routing layer MSQ_TOP (default M7)
 .PHONY: top-router-capacity
@@ -150,16 +163,21 @@ top-pin-order:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/pin_order.tcl MSQ_ODB=$(TOP_PIN_ODB) \
 	  MSQ_PIN_ORDER=$(TOP_VIEWS)/array_pins.csv RUN_LOG_NAME_STEM=pin_order
 
-# The order must be refused for a database with one array pin off the north edge, with exactly the expected fault.
-TOP_PIN_BAD = tests/cases/pin_order_bad
+# The order must be refused, with exactly the expected faults, for a database with one array pin off the north edge
+# and another off its track, and for one with two pins swapped and a third on the wrong layer.
+TOP_PIN_BAD = tests/cases/pin_order_bad tests/cases/pin_order_swapped
 top-pin-order-test:
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/$(TOP_PIN_BAD)/break.tcl MSQ_ODB=$(TOP_PIN_ODB) \
-	  MSQ_BAD_ODB=$(TOP_WORK)/bad_pin_order.odb RUN_LOG_NAME_STEM=bad_pin_order
-	rm -f $(TOP_WORK)/bad_array_pins.csv
-	! $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/pin_order.tcl MSQ_ODB=$(TOP_WORK)/bad_pin_order.odb \
-	  MSQ_PIN_ORDER=$(TOP_WORK)/bad_array_pins.csv RUN_LOG_NAME_STEM=pin_order_bad > $(TOP_WORK)/pin_order_bad.log 2>&1
-	test ! -e $(TOP_WORK)/bad_array_pins.csv
-	grep '^FAIL' $(TOP_WORK)/pin_order_bad.log | diff - $(TOP_PIN_BAD)/expected.txt
+	for case in $(TOP_PIN_BAD); do \
+	  name=$$(basename $$case); \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/$$case/break.tcl MSQ_ODB=$(TOP_PIN_ODB) \
+	    MSQ_BAD_ODB=$(TOP_WORK)/$$name.odb RUN_LOG_NAME_STEM=$$name > $(TOP_WORK)/$$name.break.log 2>&1 || exit 1; \
+	  rm -f $(TOP_WORK)/$$name.csv; \
+	  ! $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/pin_order.tcl MSQ_ODB=$(TOP_WORK)/$$name.odb \
+	    MSQ_PIN_ORDER=$(TOP_WORK)/$$name.csv RUN_LOG_NAME_STEM=$${name}_check > $(TOP_WORK)/$$name.log 2>&1 || exit 1; \
+	  test ! -e $(TOP_WORK)/$$name.csv || exit 1; \
+	  grep '^FAIL' $(TOP_WORK)/$$name.log | sed 's/at x [0-9.]* um/at x N um/' | diff - $$case/expected.txt || exit 1; \
+	  echo "$$name: refused as expected"; \
+	done
 
 # Guide use over the spine, by layer, and its map, from a globally routed stage (default 5_1_grt)
 .PHONY: top-guide-map
@@ -168,3 +186,20 @@ top-guide-map:
 	  MSQ_GUIDES=$(TOP_WORK)/guides.txt RUN_LOG_NAME_STEM=guides
 	$(PYTHON_EXE) flow/common/guide_map.py $(TOP_WORK)/guides.txt $(TOP_WORK)/guide_map.png $(TOP_WORK)/guide_map.txt
 	cat $(TOP_WORK)/guide_map.txt
+
+# The top's Liberty views against flat timing of the same paths: the routed top's netlist with its SPEF and the bank's
+# views, through the hand-off constraints, at SS and FF in each mode. Runs on the views that top-views wrote.
+TOP_LIBERTY_CHECK = FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/liberty_check.py --views $(TOP_VIEWS) \
+                    --bank $(TOP_BANK_VIEWS) --record $(TOP_VIEW_RECORD) --flat $(TOP_WORK)/liberty_check
+.PHONY: top-liberty-check top-liberty-check-test
+top-liberty-check:
+	$(TOP_LIBERTY_CHECK)
+
+# The check must refuse a deliberately wrong model with exactly the expected faults, whichever port of a group is the
+# worst. It reuses the flat sessions of top-liberty-check.
+TOP_LIBERTY_BAD = tests/cases/liberty_check_bad
+top-liberty-check-test:
+	$(PYTHON_EXE) $(TOP_LIBERTY_BAD)/break.py $(TOP_VIEWS) $(TOP_WORK)/liberty_check_bad
+	! $(TOP_LIBERTY_CHECK) --libs $(TOP_WORK)/liberty_check_bad --reuse > $(TOP_WORK)/liberty_check_bad.log 2>&1
+	grep '^FAIL' $(TOP_WORK)/liberty_check_bad.log | sed 's/-\{0,1\}[0-9][0-9]*/N/g; s/\(ld\|st\)_[a-z]*\(\[N\]\)*/\1_*/g' \
+	  | diff - $(TOP_LIBERTY_BAD)/expected.txt
