@@ -126,6 +126,7 @@ export GLOBAL_ROUTE_ARGS      = -use_cugr -allow_congestion -verbose
 # Repair at global route reroutes incrementally, which is not tried with
 # CUGR here. Timing is repaired after the tree and in the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL   = $(MSQ_FLOW)/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL  = $(MSQ_FLOW)/detail_route_post.tcl
 # After a dozen passes the router's violations fell by a few a pass, most of them where the array pins' wires
 # meet the banks' edge, so it stops there and the ECO stage follows.

@@ -27,6 +27,7 @@ top-stale:
 	$(call top_stale,3_5_place_dp,flow/msq/detail_place.tcl)
 	$(call top_stale,4_1_cts,flow/msq/clock_tree_pre.tcl flow/msq/clock_tree_post.tcl flow/msq/scan_reorder.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
 	$(call top_stale,5_1_grt,flow/msq/global_route_pre.tcl)
+	$(call top_stale,5_2_route,flow/msq/detail_route_pre.tcl flow/msq/detail_route_post.tcl)
 
 # ECO STAGE
 # Timing is repaired on the routed database with extracted parasitics, before fill. It starts from the detailed

@@ -1,0 +1,71 @@
+r11: detailed route with CUGR on M2 and the array pins' tracks kept
+===================================================================
+
+r10's clock tree database, routed again globally with the layer fix of
+r11_grt_trial (commit fc6eab4), 10 threads: CUGR ended at a total overflow
+of 145, as in the trial on 3 threads. Two detailed routes then ran side by
+side on it, 7 threads each:
+
+- r11a, the router as in r10;
+- r11b, with every M7 track over a bank that neither carries an edge pin
+  nor lies within 0.096 um of a strap blocked after the global route
+  (flow/msq/detail_route_pre.tcl, 2,798 tracks). Blocked before the global
+  route, the same tracks had raised CUGR's overflow to 3,834 at full width
+  and 2,496 at half width, so they are made only for the detailed router.
+
+.. code-block:: text
+
+   r10   16,406  5,528  4,161  747  496  472  427  422  419  416  410  410  403
+   r11a  19,591  (second pass stopped at 90% with 8,310)
+   r11b  21,979  5,684  4,633  503  233  202  196  185  190  177  181  175  175
+
+r11a was stopped in its second pass, to give its threads to r11b and to the
+ECO stage, so the layer fix alone has no detailed-route result. r11b took
+119 minutes on a machine loaded past its 15 cores, against 63 for r10
+on 10 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations left
+     - r10
+     - r11b
+   * - total
+     - 403
+     - 175
+   * - within 10 um of the north edge
+     - 378
+     - 124
+   * - at the south edge
+     - 20
+     - 19
+   * - in the spine (M3 spacing to VSS, M7 shorts)
+     - 4
+     - 26
+   * - M6 shorts at the north edge
+     - 352
+     - 109
+   * - V6 cut spacing at the north edge
+     - 41
+     - 8
+
+Of the 57 array nets that still violate at the north edge, every one jogs
+on M6 over the bank. 41 run over the bank on a track that is not their
+pin's and 16 reach M7 only at the jog. The tracks that they take are those
+the blockage leaves open, the tracks within 0.096 um of a strap, which the
+0.072 um spacing to a wide wire still allows from 0.088 um on, or another
+pin's track. Example from the routed DEF:
+
+.. code-block:: text
+
+   - arr_rd_acc[1012] ...
+     NEW M7 ( 328912 104272 ) ( * 166096 )
+     NEW M6 ( 328912 166096 ) ( 329232 * )
+     NEW M7 ( 329232 166096 ) ( * 168436 0 )
+
+The next round blocks every track over a bank that carries no edge pin,
+those beside the straps included, and reads whether any wire still runs on
+a pin's track that is not its own. The spine's 26 are new with M2 routing
+and were not read.
+
+The ECO stage, fill and the whole sign-off run of r11b follow (r11 sign-off).
