@@ -152,5 +152,5 @@ the flat checks on it. Across both levels, with the flows' own extraction:
 
 Flat hold across the bank boundary at FF fell from +6.9 ps (r9) to -6.6 ps
 (a slice of ``u_bank5`` into the crossbar) before any ECO round. The ECO
-stage was tried on another copy (runs/msq r10_eco). No sign-off run was
+stage was tried on another copy (runs/msq r10_signoff). No sign-off run was
 made on r10; the next whole run is made on r11.
