@@ -124,8 +124,8 @@ at half a wire's width, it raised CUGR's overflow to 3,834 (full width) and
 2,496 (half width, with r11's layer fix), so it is made after the global
 route, where each guide's gcell still holds its pin's track.
 
-Finished copy and not run
--------------------------
+Finished copy
+-------------
 
 A copy of r10's routed database was taken through fill, the final report
 and the GDS without an ECO round (2 threads), to try the hand-off views and
@@ -151,6 +151,6 @@ the flat checks on it. Across both levels, with the flows' own extraction:
      - -6.6 ps
 
 Flat hold across the bank boundary at FF fell from +6.9 ps (r9) to -6.6 ps
-(a slice of ``u_bank5`` into the crossbar) before any ECO round. The ECO
-stage was tried on another copy (runs/msq r10_signoff). No sign-off run was
-made on r10; the next whole run is made on r11.
+(a slice of ``u_bank5`` into the crossbar) before any ECO round. The whole
+sign-off run of this finished copy, and the ECO stage's trial on another
+copy, are recorded in runs/msq r10_signoff.
