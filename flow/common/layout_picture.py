@@ -13,6 +13,7 @@ KINDS = [
     ("gate", 0xff2020, 0xff2020, 0),
     ("strap_M6", 0x505050, 0x909090, 1),
     ("macro", 0x8050b0, 0xffffff, 0),
+    ("wire_M7", 0xd0d0d0, 0xd0d0d0, 0),
     ("pin", 0xffffff, 0xffffff, 0),
 ]
 

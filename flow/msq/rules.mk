@@ -95,12 +95,15 @@ top-report:
 top-congestion:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/msq/congestion.tcl MSQ_STAGE=$(TOP_STAGE) RUN_LOG_NAME_STEM=congestion_$(TOP_STAGE)
 
-# Picture of a placed stage for the run records. The supply pins are whole M9 straps and are left out.
+# Picture of a placed stage for the run records. The supply pins are whole M9 straps and are left out. A stage with
+# a GDS (6_final) also shows the top's M7 signal wires, over the banks too.
 .PHONY: top-picture
 top-picture:
 	MSQ_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb MSQ_SHAPES=$(TOP_WORK)/shapes.txt \
 	  openroad -exit -no_splash flow/common/layout_shapes.tcl > /dev/null
 	awk '!($$1 == "pin" && $$5 - $$3 > 2)' $(TOP_WORK)/shapes.txt > $(TOP_WORK)/shapes_signal.txt
+	if [ -f $(TOP_RESULTS)/$(TOP_STAGE).gds ]; then \
+	  $(PYTHON_EXE) flow/common/m7_wires.py $(TOP_RESULTS)/$(TOP_STAGE).gds $(TOP_WORK)/shapes_signal.txt; fi
 	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_WORK)/shapes_signal.txt runs/msq/$(TOP_STAGE).png 1000
 
 .PHONY: top-early top-check top-check-test
