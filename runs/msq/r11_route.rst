@@ -65,7 +65,9 @@ pin's track. Example from the routed DEF:
 
 The next round blocks every track over a bank that carries no edge pin,
 those beside the straps included, and reads whether any wire still runs on
-a pin's track that is not its own. The spine's 26 are new with M2 routing
-and were not read.
+a pin's track that is not its own. Of the spine's 26, 18 are M7 shorts
+between array nets within 0.3 um of the north banks' edge, where the wires
+now change track before the blocked tracks begin, and 8 are M3 spacing
+faults to VSS; neither group was read further.
 
 The ECO stage, fill and the whole sign-off run of r11b follow (r11 sign-off).

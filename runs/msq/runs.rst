@@ -87,3 +87,27 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - 1,225 (CUGR)
      - 624 (router); 11,699 V6 spacing markers in the grid (sign-off)
      - 8,746.9
+   * - r10, supply in one piece, edge strips closed before global route; sign-off of a finished copy (no ECO round)
+     - detailed route (12 passes), GDS, whole sign-off run, SIGNOFF FAIL
+     - -15.2 (sign-off, extracted, SS)
+     - -19.9
+     - -8.2 at SS, -8.8 at FF (sign-off)
+     - 601 (CUGR)
+     - 403 (router); 184 shorts, 21 M6 bends and 5 V6 markers at the north edge (sign-off)
+     - 8,745.7
+   * - r11 trial, CUGR given M1-M7 (routes M2), r10's clock tree database
+     - global route
+     - -23.5 (global-route parasitics, estimate)
+     -
+     - -7.5 (global-route parasitics, estimate)
+     - 145 (CUGR)
+     -
+     -
+   * - r11b, r11's global route with the spare M7 tracks over the banks blocked
+     - detailed route (12 passes)
+     -
+     -
+     -
+     - 145 (CUGR)
+     - 175 (router), 124 at the north edge
+     -
