@@ -70,4 +70,36 @@ between array nets within 0.3 um of the north banks' edge, where the wires
 now change track before the blocked tracks begin, and 8 are M3 spacing
 faults to VSS; neither group was read further.
 
-The ECO stage, fill and the whole sign-off run of r11b follow (r11 sign-off).
+ECO stage on r11b (stopped)
+---------------------------
+
+The ECO stage of commit 38a338b ran on r11b's routed database, 7 threads.
+Its timing before repair, which equals sign-off's on r10, and its own
+timer after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode
+     - before repair
+     - after repair (the stage's own timer)
+   * - setup at SS
+     - -22.5 ps, 25 endpoints, ``u_decode/dec[7]`` to ``u_issue/row_busy[98]``
+     - +5.6 ps
+   * - hold at SS
+     - -3.7 ps, 3 endpoints
+     - +5.7 ps
+   * - hold at FF
+     - -17.0 ps, 43 endpoints, ``ins_data[5]`` to ``u_ins_if/entry[3][5]``
+     - +5.1 ps
+
+The repair took 7.2 minutes and 171 new or resized cells, and 341 nets lost
+their wires. The router then stopped twice on a pin without an access point
+(the scan enable at ``u_wb``), and the stage destroyed those nets' wires and
+started it again, 34 minutes in all. Its first pass ended with 2,514
+violations and the second stood at 2,046 at 40%, most of them on the
+rerouted port nets among the array wires, so the run was stopped after 63
+minutes and no repaired database was written. The setup miss is the
+requirements' named risk (the dual-issue select into ``row_busy``); it
+grew from r10's -15.2 ps with the M2 wiring, as the global-route estimate
+had shown (-23.5 against -18.0 ps).
