@@ -97,9 +97,10 @@ The repair took 7.2 minutes and 171 new or resized cells, and 341 nets lost
 their wires. The router then stopped twice on a pin without an access point
 (the scan enable at ``u_wb``), and the stage destroyed those nets' wires and
 started it again, 34 minutes in all. Its first pass ended with 2,514
-violations and the second stood at 2,046 at 40%, most of them on the
-rerouted port nets among the array wires, so the run was stopped after 63
-minutes and no repaired database was written. The setup miss is the
+violations and the second stood at 2,046 at 40%, so the run was stopped
+after 63 minutes and no repaired database was written. Where the new
+violations lay was not read on r11b. In the stage's trial on r10 most of
+them were on the rerouted port nets among the array wires. The setup miss is the
 requirements' named risk (the dual-issue select into ``row_busy``); it
 grew from r10's -15.2 ps with the M2 wiring, as the global-route estimate
 had shown (-23.5 against -18.0 ps).
