@@ -104,3 +104,24 @@ them were on the rerouted port nets among the array wires. The setup miss is the
 requirements' named risk (the dual-issue select into ``row_busy``); it
 grew from r10's -15.2 ps with the M2 wiring, as the global-route estimate
 had shown (-23.5 against -18.0 ps).
+
+r12 trial: the tracks beside the straps blocked too
+---------------------------------------------------
+
+r11b's global route again, with the tracks within 0.096 um of a strap
+blocked as well (3,070 tracks), 12 threads, detailed route only. The router
+followed r11b pass for pass:
+
+.. code-block:: text
+
+   r11b  21,979  5,684  4,633  503  233  202  196  185  190  177
+   r12   22,120  5,670  4,636  501  233  198  192  181  186  173
+
+After the fifth pass r12 had 133 violations at the north edge, against
+r11b's 138. So the tracks beside the straps are not what the remaining jogs
+use. In the nets read in r11b the rest run on a neighbouring pin's track,
+which a blockage cannot close, and the change was not kept. The next step
+is the pin placement itself, so that the track assigner finds each pin's
+own track as the natural one (for example pins no closer than two tracks
+in the columns that are full), or a route of the array wires over the banks
+that the detailed router takes as given.
