@@ -119,8 +119,10 @@ followed r11b pass for pass:
 
 After the fifth pass r12 had 133 violations at the north edge, against
 r11b's 138. So the tracks beside the straps are not what the remaining jogs
-use. In the nets read in r11b the rest run on a neighbouring pin's track,
-which a blockage cannot close, and the change was not kept. The next step
+use. With only the pins' own tracks left open over the banks in r12, a
+wire that still jogs there can only have run on another pin's track, which
+a blockage cannot close. r12's routed database was not read net by net, and
+the change was not kept. The next step
 is the pin placement itself, so that the track assigner finds each pin's
 own track as the natural one (for example pins no closer than two tracks
 in the columns that are full), or a route of the array wires over the banks
