@@ -114,11 +114,11 @@ followed r11b pass for pass:
 
 .. code-block:: text
 
-   r11b  21,979  5,684  4,633  503  233  202  196  185  190  177
-   r12   22,120  5,670  4,636  501  233  198  192  181  186  173
+   r11b  21,979  5,684  4,633  503  233  202  196  185  190  177  181  175  175
+   r12   22,120  5,670  4,636  501  233  198  192  181  186  173  178  172  172
 
 After the fifth pass r12 had 133 violations at the north edge, against
-r11b's 138. So the tracks beside the straps are not what the remaining jogs
+r11b's 138, and it ended with 120 there, against 124. So the tracks beside the straps are not what the remaining jogs
 use. With only the pins' own tracks left open over the banks in r12, a
 wire that still jogs there can only have run on another pin's track, which
 a blockage cannot close. r12's routed database was not read net by net, and
