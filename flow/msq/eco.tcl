@@ -147,6 +147,18 @@ foreach bterm [$block getBTerms] {
   puts "eco: port buffer on [$bterm getName]"
 }
 
+# PORT NETS
+# The port nets run to pins on the die edge, where the array wires crowd over the banks and the router's own
+# violations stand. Rerouted there, they kept most of the new violations, so the repair leaves them alone.
+set ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend ports $net
+  }
+}
+
 # SLEW, SETUP AND HOLD
 # Only the nets that the repair changes have global routes, and rebuffering an untouched net stops on its missing
 # route (RSZ-0074). Slew repair therefore estimates its new nets as placed, and setup repair only changes cells.
@@ -157,6 +169,9 @@ repair_design -slew_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -skip_pin_swap -verbose
 repair_timing -hold -setup_margin 0 -hold_margin 5 -verbose
+foreach net $ports {
+  $net setDoNotTouch 0
+}
 puts "eco: repaired, [minutes]"
 repair_figures repaired
 
@@ -202,7 +217,8 @@ puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets r
 if {[llength $changed]} {
   set drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
   file delete -force $drc
-  set route [list detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 3 -verbose 1]
+  set route [list detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   set route_log $::env(LOG_DIR)/5_2_route_eco_drt.log
 
   # The router may rip up a net that this stage did not touch and then stop on one of its pins without an access
@@ -236,7 +252,9 @@ if {[llength $changed]} {
     }
   }
   puts "eco: router violations, [dict size $touched] rerouted nets and $others entries on other nets, [minutes]"
+  # A round that fails keeps its database under another name, for its timing to be read.
   if {[dict size $touched]} {
+    write_db $::env(RESULTS_DIR)/5_2_route_eco_failed.odb
     error "eco: router violations on the rerouted nets [lrange [dict keys $touched] 0 19]"
   }
 }

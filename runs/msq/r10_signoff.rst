@@ -107,7 +107,17 @@ Shift mode agrees the same way. In r9 the old stage read hold -63.7 ps at
 Its repair session, with both corners loaded, read hold at FF 0.9 ps worse
 (-17.9 against -17.0 ps on r11b's database) and repairs against that.
 
-On the copy of r10 the repair took 7.7 minutes and 177 new or resized cells,
-and its own timer then read setup +6.5 ps and hold +5.2 ps (SS) and +5.0 ps
-(FF). The reroute of the 350 touched nets did not finish in that trial, so
-no repaired database of r10 was judged. The stage runs on r11b next.
+On the copy of r10 the repair changed 176 cells (10 slew buffers, 3 faster
+cells for setup, 161 hold buffers) in under 8 minutes, and its own timer
+then read setup +6.5 ps and hold +5.2 ps (SS) and +5.0 ps (FF). In the last
+trial the port nets were left untouched and the router had the flow's 12
+passes. It ended at 611 violations (the router's own result had 403), 49 of
+the rerouted nets with violations, so the stage stopped as it should and
+wrote no repaired database. The round took 105 minutes, most of it in
+detailed routing, and the router stopped once on a pin without an access
+point (``u_wb.result_row[621]/SE``) before the stage retried. On that failed
+round's database, which still holds shorts, ``make top-eco-timing`` read
+setup +2.4 ps, hold +5.2 ps (SS) and +4.5 ps (FF) and 140 slew pins at SS:
+the worst scan-enable pins (575 ps) were not repaired. No sign-off run was
+made on it. The timer also matched sign-off at every one of the bank's
+5,928 endpoints a side, mode and corner, to 0.001 ps.
