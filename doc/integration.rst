@@ -150,7 +150,7 @@ Clock
 
 ``clk`` enters on M7 at the north edge, on the free track nearest the die's
 centre, above the channel between bank columns 1 and 2 (x = 168.592 um in
-top r9, against a centre of 168.696 um). From the pin the clock goes down
+r15, against a centre of 168.696 um). From the pin the clock goes down
 the centre channel and into the spine:
 
 - The pin drives a buffer (``clkbuf_trunk_channel``) in two trunk rows that
@@ -184,7 +184,7 @@ insertion within 6 ps. Both means are read at the slow corner, because a
 mean over both corners would mix early fast arrivals with late slow ones.
 The bank's mean insertion is taken from its slow Liberty view as the mean of
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, (125.2 +
-160.1) / 2 = 142.7 ps for the view of the routed bank (bank r8). The view
+160.1) / 2 = 142.7 ps for the view of the routed bank (r15). The view
 counts from the bank's clock pin with no driving cell on it.
 
 Insertion from ``clk`` to every flop and macro clock pin is capped at
@@ -200,19 +200,19 @@ the mean clock arrival at our registers.
      - run
    * - mean arrival at the bank clock pins and at the top's registers where
        the balancing step stopped (SS, placement parasitics)
-     - 209.5 ps and 346.8 ps (137.3 ps apart, target 142.7 ps), after three
+     - 209.9 ps and 354.5 ps (144.6 ps apart, target 142.7 ps), after three
        buffers ahead of the bank branch
-     - top r9
+     - r15
    * - clock latency and skew inside the bank at sign-off (SS, extracted
        parasitics, a BUFx4 driving the clock port)
      - 162.6 ps mean (budget 220 ps), 24.4 ps skew
-     - bank r8
+     - r15 (release 1.0)
    * - insertion and skew from ``clk`` across both levels, the top after
        its tree and the routed bank, both with placement parasitics
        (estimate)
-     - 300.0 to 363.0 ps and 63.0 ps at SS, 184.0 to 254.3 ps and 70.4 ps
-       at FF
-     - top r9, bank r8
+     - 292.7 to 363.5 ps and 70.8 ps at SS, 184.0 to 254.7 ps and 70.8 ps
+       at FF (runs/msq r15_tree_insertion.txt)
+     - r15
    * - the same with the routed top and bank, sign-off's extraction of
        each level (``make flat-insertion``)
      - 273.6 to 352.9 ps and 79.3 ps at SS, 172.2 to 245.4 ps and 73.2 ps
@@ -340,7 +340,7 @@ only a typical power view, so the bank's figure is an estimate.
      - run
    * - bank
      - 0.92% on ``VDD``, 1.15% on ``VSS`` (estimate)
-     - bank r8
+     - r15 (release 1.0)
    * - top
      - 1.41% on ``VDD``, 1.42% on ``VSS`` (estimate)
      - r15 (release 1.0)

@@ -111,9 +111,6 @@ Open, and weaknesses (doc/release.rst lists them with their figures):
 - The ECO stage's pad check saw five markers on one signal net near a
   trimmed stack that sign-off's routing check did not find; the cause is
   not known.
-- The integration notes take the budgets, flat figures, supply, views and
-  Liberty check from r15; the clock entry's position and the balancing
-  step's figures still come from top r9 (placement parasitics).
 
 ## Use
 
