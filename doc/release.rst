@@ -16,6 +16,11 @@ Runs
   itself reported the bank's step as failed, because its recipe then read
   the bank's verdict line as a whole line, which signoff 1.6 extends after
   ``SIGNOFF PASS``; commit 5d5b2b0 corrects the reading.
+- ``make signoff NUM_CORES=12`` again from a clean checkout of commit
+  0ba04a1, with the corrected reading (runs/msq r16_signoff): SIGNOFF PASS
+  at both levels, every own check passed, and the target exited 0 after
+  4 h 06 min. Both levels' final databases equal r15's byte for byte, and
+  every sign-off figure equals r15's.
 - ``signoff run --release`` at each level on that run's databases, at
   commit 091a943, with the lock compared: SIGNOFF PASS for ``msq_bank``
   (29 checks passed) and for ``msq`` (30 passed). ``signoff/pending`` is

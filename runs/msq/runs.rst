@@ -143,3 +143,11 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - 1 (CUGR)
      - 6 (router after the ECO reroute), all met by the pad trim; routing, LVS and DRC clean (sign-off)
      - 8,822.8
+   * - r16, ``make signoff`` from a clean checkout at commit 0ba04a1, repeating r15
+     - the whole target: SIGNOFF PASS at both levels, every own check passed, exit 0 (runs/msq r16_signoff)
+     - +3.6 (sign-off, extracted, SS)
+     - 0
+     - +8.1 at SS, +1.8 at FF (sign-off); +4.1 flat at FF
+     - 1 (CUGR)
+     - final databases equal r15's byte for byte; routing, LVS and DRC clean (sign-off)
+     - 8,822.8

@@ -25,8 +25,9 @@ figures come from release 1.0 (doc/release.rst): run r15, `make signoff`
 from a clean checkout at commit b94fc5d with the flow of commit 7993bc0
 (runs/msq r15_signoff), and `signoff run --release` at both levels on its
 databases at commit 091a943. The bank's figures equal those of its earlier
-sign-off run r8. The commits after 091a943 hold records and documents
-only. Figures that rest on the macro's typical-only Liberty or power view,
+sign-off run r8, and r16 (a repeat of `make signoff` at commit 0ba04a1)
+gave the same figures. The commits after 091a943 hold records and
+documents only. Figures that rest on the macro's typical-only Liberty or power view,
 or on placement parasitics, are estimates.
 
 | target | specification | measured | run |
@@ -66,7 +67,10 @@ Both levels are signed off. Run r15, `make signoff` from a clean checkout
 (3 h 42 min), gives SIGNOFF PASS at both levels, every own check passes,
 and `signoff run --release` passes at both levels with nothing open
 (`signoff/pending` is empty). That is release 1.0 (doc/release.rst). The
-RTL is frozen at commit 7312e04.
+RTL is frozen at commit 7312e04. Run r16 repeated `make signoff` from a
+clean checkout of commit 0ba04a1: the target exited 0, and both levels'
+final databases and every sign-off figure equal r15's (runs/msq
+r16_signoff).
 
 Closed:
 
