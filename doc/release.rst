@@ -46,27 +46,40 @@ bank is release 1.0's.
      - 169.14 mW
      - 169.15 mW
 
-Runs (runs/msq_eco e1_eco): the ECO's steps one by one on the final
-database of r17, a clean rebuild of release 1.0 at commit d35b326, with
-the scripts and configuration of commit 895cb0f.
+Release 1.1 is the design at commit a7da203: release 1.0's RTL, flow and
+bank, with ``eco/``, ``signoff/msq_eco.toml`` and the ECO's steps in
+``make signoff``.
 
-- ``make signoff-eco`` gives SIGNOFF PASS (30 checks passed), and
-  ``signoff run --release`` at the ECO level, with the lock compared and
-  the recorded figures checked, SIGNOFF PASS (31 passed).
-  ``signoff/pending`` is empty.
-- Own checks on the ECO's data pass: the four-state reset check on the
-  patched RTL, the scan flush of all 37 chains, flat timing (setup +3.5 ps
-  at SS, hold +4.0 ps at FF), clock insertion (273.6 to 352.9 ps, 79.3 ps
-  of skew at SS) and the SLVT share (14.0%).
+Runs:
+
+- ``make signoff NUM_CORES=12`` from a clean checkout of commit a7da203
+  with an empty build folder, 5 h 19 min in all (runs/msq_eco
+  e2_signoff): release 1.0 rebuilt and signed off as before (run r18),
+  then the ECO on the database it had just built (run e2), SIGNOFF PASS at
+  ``msq_bank``, ``msq`` and ``msq_eco``, and every own check passed. The
+  ECO level's ``record`` check found each of its 17 figures equal to those
+  recorded from e1, and its final database is byte for byte e1's.
+  The ECO's build took 25 min 43 s and its sign-off and own checks
+  1 h 02 min.
+- e1 (runs/msq_eco e1_eco), the same ECO steps one by one on the final
+  database of r17, a clean rebuild of release 1.0 at commit d35b326, with
+  the scripts and configuration of commit 895cb0f. ``make signoff-eco``
+  gave SIGNOFF PASS (30 checks passed), and ``signoff run --release`` at
+  the ECO level, with the lock compared and the recorded figures checked,
+  SIGNOFF PASS (31 passed). ``signoff/pending`` is empty.
+- Own checks on the ECO's data pass in both runs: the four-state reset
+  check on the patched RTL, the scan flush of all 37 chains, flat timing
+  (setup +3.5 ps at SS, hold +4.0 ps at FF), clock insertion (273.6 to
+  352.9 ps, 79.3 ps of skew at SS) and the SLVT share (14.0%).
 - Views: ``make eco-views`` builds into ``build/views/msq_eco/`` what
   ``make top-views`` builds for release 1.0, and ``make eco-liberty-check``
   judges its Liberty models against flat timing (144 paths within 3 ps,
   no fault; runs/msq_eco e1_liberty_check.txt).
 
-What stays open: release 1.1 has not been through one ``make signoff``
-from a clean checkout with the ECO's steps inside, which is how a release
-is signed off here. Release 1.0's weaknesses hold for release 1.1, with
-hold at FF at +1.8 ps at the top and +4.0 ps flat.
+What stays open: nothing of release 1.1's own. Release 1.0's weaknesses
+hold for release 1.1, with hold at FF at +1.8 ps at the top and +4.0 ps
+flat, and figures that rest on the register file's typical-only views
+are estimates.
 
 Release 1.0
 -----------

@@ -577,7 +577,7 @@ checks on ``signoff/msq_eco.toml``:
    * - every run
      - BENCH PASS, all twelve in 1.8 to 3.0 s of simulation on a loaded
        machine, ``saturate`` in 0.8 to 1.3 s
-   * - gate level (sign-off's gatesim, run e1)
+   * - gate level (sign-off's gatesim, runs e1 and e2)
      - every run, ``saturate`` too, passes from four starts on the patched
        synthesis and on the ECO's final netlist with the banks inside;
        ``saturate`` took 3.5 s on the synthesised netlist

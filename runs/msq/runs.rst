@@ -159,3 +159,11 @@ clocks. Overflow is that of a trial global route, which is not kept.
      -
      - 6 (router after the ECO reroute), all met by the pad trim, and the same five pad-check markers as r15
      - not read
+   * - r18, ``make signoff`` from a clean checkout at commit a7da203, with release 1.1's ECO (e2) after it
+     - the whole target: SIGNOFF PASS at both levels and at the ECO level, every own check passed (runs/msq_eco e2_signoff); final databases byte for byte r17's
+     - +3.6 (sign-off, extracted, SS)
+     - 0
+     - +8.1 at SS, +1.8 at FF (sign-off); +4.1 flat at FF
+     - 1 (CUGR)
+     - 6 (router after the ECO reroute), all met by the pad trim; routing, LVS and DRC clean (sign-off)
+     - 8,822.8

@@ -24,3 +24,11 @@ sign-off's ``[frozen]`` figures.
      - 263
      - 0 (router); routing, LVS and DRC clean (sign-off)
      - 8,825.5
+   * - e2, inside ``make signoff`` from a clean checkout at commit a7da203, on r18's database (runs/msq_eco e2_signoff)
+     - the whole target: SIGNOFF PASS at ``msq_bank``, ``msq`` and ``msq_eco``, every own check passed; final database byte for byte e1's
+     - +3.48
+     - +1.823
+     - 119 / 92 / 0
+     - 263
+     - 0 (router); routing, LVS and DRC clean (sign-off)
+     - 8,825.5

@@ -69,11 +69,14 @@ until the core reset, where release 1.0 wraps them (doc/interface.rst,
 Configuration ring). It is an ECO on release 1.0's final top database, and
 `make signoff` still builds and signs off release 1.0 first, by the same
 steps as before, then runs the ECO level `msq_eco` (doc/release.rst). The
-figures below come from run e1 (runs/msq_eco e1_eco), with the scripts and
-sign-off configuration of commit 895cb0f, whose ECO steps ran one by one
-on the database of a clean rebuild of release 1.0 (r17, commit d35b326).
+figures below come from run e2 (runs/msq_eco e2_signoff): `make signoff`
+from a clean checkout of commit a7da203, which rebuilt and signed off
+release 1.0 (run r18, byte for byte r17's databases), then ran the ECO,
+signed off the ECO level and passed its own checks. Its final database is
+byte for byte that of run e1 (runs/msq_eco e1_eco), in which the same ECO
+steps ran one by one, and every figure below equals e1's.
 
-| figure | release 1.0 (r15) | release 1.1 (e1) |
+| figure | release 1.0 (r15, r18) | release 1.1 (e2, e1) |
 |---|---|---|
 | registers changed, proved against release 1.0's synthesis | | 32 of 13,607 |
 | cells added / removed / resized / moved (sign-off's `[frozen]`) | | 119 / 92 / 0 / 0 |
@@ -134,9 +137,12 @@ Closed:
   timing, clock insertion, Vt share, floorplan targets of each level,
   array pin order, Liberty check.
 
-Release 1.1 (runs/msq_eco e1_eco): the ECO's steps ran one by one on
-r17's database, and `make signoff-eco` gave SIGNOFF PASS (30 checks
-passed, the lock compared). Its own checks passed on the ECO's data:
+Release 1.1 is signed off. Run e2, `make signoff` from a clean checkout
+of commit a7da203 (5 h 19 min), gives SIGNOFF PASS at `msq_bank`, `msq`
+and `msq_eco`, and every own check passes (runs/msq_eco e2_signoff); its
+release 1.0 part (run r18) gave release 1.0's databases and figures
+again, so release 1.0 is still built and signed off by the same target.
+Its own checks passed on the ECO's data:
 the four-state reset check on the patched RTL, the scan flush of all 37
 chains, flat timing in both modes at SS and FF, clock insertion and skew,
 and the Vt share. The hand-off views were built with `make eco-views`, and
@@ -144,10 +150,6 @@ their Liberty check found no fault.
 
 Open, and weaknesses (doc/release.rst lists them with their figures):
 
-- Release 1.1 has not been through one `make signoff` from a clean
-  checkout with the ECO steps inside (about 5 h 30 min at 12 cores); its
-  steps ran one by one. `signoff run --release` at the ECO level passed on
-  e1's data (31 checks, lock compared).
 - Timing, power and IR figures that rest on the register file's
   typical-only views are estimates.
 - Hold at FF holds by 1.8 ps at the top and 4.0 ps flat in release 1.1
