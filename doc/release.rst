@@ -60,7 +60,10 @@ Runs:
   ECO level's ``record`` check found each of its 17 figures equal to those
   recorded from e1, and its final database is byte for byte e1's.
   The ECO's build took 25 min 43 s and its sign-off and own checks
-  1 h 02 min.
+  1 h 02 min. Then ``signoff run --release`` at the ECO level on e2's
+  data, with the lock compared, gave SIGNOFF PASS (31 passed), and
+  ``make eco-views`` and ``make eco-liberty-check`` in the clean clone
+  built the views and found no fault (144 paths within 3 ps).
 - e1 (runs/msq_eco e1_eco), the same ECO steps one by one on the final
   database of r17, a clean rebuild of release 1.0 at commit d35b326, with
   the scripts and configuration of commit 895cb0f. ``make signoff-eco``

@@ -27,8 +27,29 @@ routing, LVS, DRC, IR, power, equiv and every timing group. The mutant
 check drew the same survivors as in e1 (27 of 30 caught, and 17 of 20 in
 control logic), none of them in the saturation logic.
 
-``signoff run signoff/msq_eco.toml --release`` on e2's data, in a work
-tree where the lock is compared, is recorded below.
+Release run and views
+---------------------
+
+Once the ECO's database was built, ``signoff run signoff/msq_eco.toml
+--release -j 4 --out build/signoff/msq_eco.release`` ran on e2's data
+from a work tree at commit a7da203, where the lock is compared (about
+1 h 20 min, beside the target's own ECO sign-off and checks, the views
+below and a CI run):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS msq_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In the clean clone, ``make eco-views NUM_CORES=4`` (13 min) built the
+hand-off views into ``build/views/msq_eco/`` (GDS with the banks merged,
+LEF, Liberty and stand-alone SDC for each mode at SS, typical and FF,
+netlists and SPEF of both levels), and ``make eco-liberty-check``
+(1 min 50 s) judged 144 paths within 3 ps with no fault. Its table of
+paths is line for line e1's (runs/msq_eco e1_liberty_check.txt).
 
 Wall time
 ---------

@@ -142,11 +142,13 @@ of commit a7da203 (5 h 19 min), gives SIGNOFF PASS at `msq_bank`, `msq`
 and `msq_eco`, and every own check passes (runs/msq_eco e2_signoff); its
 release 1.0 part (run r18) gave release 1.0's databases and figures
 again, so release 1.0 is still built and signed off by the same target.
+`signoff run --release` at the ECO level passes on e2's data with the
+lock compared (31 checks).
 Its own checks passed on the ECO's data:
 the four-state reset check on the patched RTL, the scan flush of all 37
 chains, flat timing in both modes at SS and FF, clock insertion and skew,
-and the Vt share. The hand-off views were built with `make eco-views`, and
-their Liberty check found no fault.
+and the Vt share. The hand-off views were built with `make eco-views` on
+e2's data, and their Liberty check found no fault.
 
 Open, and weaknesses (doc/release.rst lists them with their figures):
 
