@@ -129,6 +129,34 @@ the script routed again: the detailed router keeps no wire fixed, as
 ``signoff help closing`` warns. The fillers that the ECO placed again were
 not counted by the placement item.
 
+Layout
+------
+
+``make eco-picture`` draws the ECO's final top as release 1.0's picture
+is drawn (``make top-picture``), and a window around the new cones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.0 (runs/msq r15_routed.png)
+     - release 1.1, e1 (e1_routed.png)
+   * - .. image:: ../msq/r15_routed.png
+          :width: 100%
+     - .. image:: e1_routed.png
+          :width: 100%
+
+At this scale the two are alike: 119 cells on 784 sites among the spine's
+cells do not show. ``e1_new_cones.png`` is the window that holds the new
+cones: the new cells in red, every other
+cell drawn dark (registers brown), and the wires of the nets that the ECO
+routed again coloured by layer (M2 blue, M3 green, M4 yellow, M5 pink, M6
+and M7 white). Most new cells stand in one cluster at the east end of the
+window, with a few single cells to the west, joined to it by long
+wires.
+
+.. image:: e1_new_cones.png
+   :width: 100%
+
 Sign-off
 --------
 
