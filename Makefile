@@ -32,13 +32,16 @@ endef
 bank_stale = $(call stage_stale,$(BANK_RESULTS),$(1),$(2),$(3))
 # The outline's settings, read from the bank's configuration
 BANK_OUTLINE := $(shell grep -E '^export MSQ_(UTILIZATION|WIDTH_EXCESS) ' flow/msq_bank/config.mk | tr -s ' ')
+# The spare cells' settings
+BANK_SPARE_SETTINGS := $(shell grep -E '^export MSQ_SPARE_[A-Z]+ ' flow/msq_bank/config.mk | tr -s ' ')
 
 .PHONY: bank-stale
 bank-stale:
 	$(call bank_stale,2_1_floorplan,flow/msq_bank/outline.tcl flow/common/scan_swap.tcl,$(BANK_OUTLINE))
 	$(call bank_stale,2_2_floorplan_macro,flow/common/check_macros.tcl)
 	$(call bank_stale,2_4_floorplan_pdn,flow/common/check_supplies.tcl)
-	$(call bank_stale,3_3_place_gp,flow/msq_bank/global_place.tcl flow/common/scan_stitch.tcl flow/common/check_supplies.tcl flow/common/check_constraints.tcl)
+	$(call bank_stale,3_3_place_gp,flow/msq_bank/global_place.tcl flow/common/scan_stitch.tcl flow/common/check_supplies.tcl flow/common/check_constraints.tcl \
+	  flow/common/spares.tcl flow/common/spare_kinds.tcl,$(BANK_SPARE_SETTINGS))
 	$(call bank_stale,3_5_place_dp,flow/msq_bank/detail_place.tcl flow/common/check_supplies.tcl)
 	$(call bank_stale,4_1_cts,flow/msq_bank/clock_tree_pre.tcl flow/msq_bank/clock_tree_post.tcl flow/common/scan_reorder.tcl \
 	  flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
@@ -158,7 +161,7 @@ include eco/rules.mk
 # Every step in order, stopping at the first that fails. The top's flow runs only where its rules define ci-top.
 
 CI_TOP   := $(shell grep -qs '^ci-top:' flow/msq/rules.mk && echo ci-top)
-CI_STEPS  = ci-signoff-bank ci-signoff-top ci-signoff-eco ci-bank $(CI_TOP) xcheck-selftest scan-flush-selftest
+CI_STEPS  = ci-signoff-bank ci-signoff-top ci-bank $(CI_TOP) xcheck-selftest scan-flush-selftest
 
 .PHONY: ci ci-signoff-bank ci-signoff-top
 ci-signoff-bank:
@@ -191,14 +194,53 @@ flat-selftest:
 	$(FLAT_ENV) scripts/clock_insertion.sh --selftest
 	$(PYTHON_EXE) scripts/vt_share.py --selftest
 
+# SPARE CELLS
+# The spare check of each level's final database against its plan, and its self-test: a database broken in the
+# check's own session must be refused with exactly the expected faults.
+SPARE_CHECK = openroad -exit -no_splash flow/common/spare_check.tcl
+SPARE_BAD   = tests/cases/spare_check_bad
+.PHONY: bank-spare-check top-spare-check bank-spare-check-test top-spare-check-test spare-checks
+bank-spare-check:
+	MSQ_ODB=$(BANK_RESULTS)/6_final.odb MSQ_SPARE_PLAN=$(BANK_RESULTS)/spares.txt \
+	  MSQ_SPARE_REPORT=$(BANK_WORK)/spare_check.txt $(SPARE_CHECK)
+top-spare-check:
+	MSQ_ODB=$(TOP_RESULTS)/6_final.odb MSQ_SPARE_PLAN=$(TOP_RESULTS)/spares.txt \
+	  MSQ_SPARE_REPORT=$(TOP_WORK)/spare_check.txt $(SPARE_CHECK)
+bank-spare-check-test top-spare-check-test: %-spare-check-test:
+	! MSQ_ODB=$($(if $(filter bank,$*),BANK,TOP)_RESULTS)/6_final.odb \
+	  MSQ_SPARE_PLAN=$($(if $(filter bank,$*),BANK,TOP)_RESULTS)/spares.txt MSQ_SPARE_BREAK=$(CURDIR)/$(SPARE_BAD)/break.tcl \
+	  $(SPARE_CHECK) > build/spare_check_bad_$*.log 2>&1
+	grep '^FAIL' build/spare_check_bad_$*.log | cut -d: -f1 | sort -u | diff - $(SPARE_BAD)/expected.txt
+	@echo "$*: the broken spares were refused as expected"
+spare-checks: bank-spare-check bank-spare-check-test top-spare-check top-spare-check-test
+
+# WHAT THE NEIGHBOURS ARE GIVEN
+# This build's LEF of each level and array pin table against another release's, from a folder RELEASE_OLD that holds
+# its msq.lef, msq_bank.lef and array_pins.csv (release 1.1's: the views of a build at commit a7da203). The pin table
+# is written by make top-pin-order first. The self-test must catch a moved pin, a lost pin, a changed size and a
+# swapped table row.
+.PHONY: release-compare release-compare-test
+release-compare:
+	$(if $(RELEASE_OLD),,$(error release-compare needs RELEASE_OLD, the folder of the other release's views))
+	status=0; \
+	python3 scripts/release_compare.py lef $(RELEASE_OLD)/msq_bank.lef $(BANK_RESULTS)/msq_bank.lef || status=1; \
+	python3 scripts/release_compare.py lef $(RELEASE_OLD)/msq.lef $(TOP_VIEWS)/msq.lef || status=1; \
+	python3 scripts/release_compare.py pins $(RELEASE_OLD)/array_pins.csv $(TOP_VIEWS)/array_pins.csv || status=1; \
+	exit $$status
+release-compare-test:
+	python3 scripts/release_compare.py --selftest $(TOP_VIEWS)/msq.lef $(TOP_VIEWS)/array_pins.csv
+
 # SIGN-OFF
-# Both levels from the RTL to GDS and views, then the sign-off command at each level and the project's own checks,
-# then the release 1.1 ECO on the released top with its own sign-off and checks. A failed build stops the run.
-# Every check runs, and the target passes only on SIGNOFF PASS at all three levels with every own check passing.
+# Both levels from the RTL to GDS, then the sign-off command at each level, the project's own checks and the top's
+# hand-off views. A failed build stops the run. Every check runs, and the target passes only on SIGNOFF PASS at both
+# levels with every own check passing. The bank's sign-off runs beside the top's build, and the top's beside the own
+# checks and views that do not read its results; the flat checks read them, so they come last.
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN   = xcheck bank-scan-flush top-scan-flush bank-check top-check flat-checks
-# The bank's sign-off runs beside the top's build, on cores of its own.
+SIGNOFF_OWN   = xcheck bank-scan-flush top-scan-flush bank-check top-check spare-checks
+SIGNOFF_VIEWS = top-views top-pin-order top-pin-order-test top-liberty-check top-liberty-check-test
+SIGNOFF_FLAT  = flat-checks
 BANK_SIGNOFF_CORES ?= 3
+TOP_SIGNOFF_CORES  ?= 8
 # The verdict is the log's last line: SIGNOFF PASS, then the design's name and counts since signoff 1.6.
 .PHONY: signoff signoff-bank signoff-top top-scan-flush
 signoff-bank:
@@ -223,16 +265,16 @@ signoff:
 	wait $$bank || failed=" signoff-bank"; \
 	cat build/signoff/signoff-bank.out; \
 	if [ $$top != 0 ]; then echo "make signoff: the top's build failed"; exit 1; fi; \
-	for step in signoff-top $(SIGNOFF_OWN); do \
+	( scripts/timed.sh build/signoff/make_signoff.times signoff-top \
+	    $(MAKE) --no-print-directory signoff-top NUM_CORES=$(TOP_SIGNOFF_CORES) > build/signoff/signoff-top.out 2>&1 ) & top_signoff=$$!; \
+	for step in $(SIGNOFF_OWN) $(SIGNOFF_VIEWS); do \
 	  scripts/timed.sh build/signoff/make_signoff.times $$step $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for step in $(ECO_BUILD); do \
-	  scripts/timed.sh build/signoff/make_signoff.times $$step $(MAKE) --no-print-directory $$step || { \
-	    cat build/signoff/make_signoff.times; echo "make signoff: the ECO's build failed at $$step"; exit 1; }; \
-	done; \
-	for step in signoff-eco $(ECO_OWN); do \
+	wait $$top_signoff || failed="$$failed signoff-top"; \
+	cat build/signoff/signoff-top.out; \
+	for step in $(SIGNOFF_FLAT); do \
 	  scripts/timed.sh build/signoff/make_signoff.times $$step $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	cat build/signoff/make_signoff.times; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS at msq_bank, msq and msq_eco, and every own check passed"
+	echo "make signoff: SIGNOFF PASS at msq_bank and msq, and every own check passed"

@@ -34,7 +34,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=kinds", "+test=mix1", "+test=mix2", "+test=mix3", "+test=latency", "+test=backpressure", "+test=interlock", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=workload"]
+    "plusargs": ["+test=kinds", "+test=mix1", "+test=mix2", "+test=mix3", "+test=latency", "+test=backpressure", "+test=interlock", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=workload", "+test=saturate"]
   },
   "spec": "doc/interface.rst",
   "model": "model/msq_model.py",

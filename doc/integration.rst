@@ -436,6 +436,125 @@ Nothing differs between them. Both take the same views and the same array
 pin order, and their rings reset to the same defaults. Each copy's ports
 connect to its own cluster and its own array.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a late change can
+be made in the metal layers alone. They are created after global placement
+by ``flow/common/spares.tcl``, sourced by each level's global placement
+hook, and the bank's are in its master, so each of the eight banks has
+them.
+
+Each group holds twelve spares, each with a ``TIELOx1`` tie cell of its
+own beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - why
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function, and a gated enable or a cleared bit
+   * - inverter
+     - ``INVx1``
+     - 2
+     - polarity, and the select of the group's mux
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - a delay for a hold repair, or a weak net
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an enable or a clear in front of a register in one cell
+   * - XOR
+     - ``XOR2x1``
+     - 1
+     - a parity, a compare, or an XNOR with an inverter
+   * - 2:1 mux
+     - ``AO22x1``
+     - 1
+     - the kit has no mux cell, so the mux is an AO22 whose second select
+       is the first through one of the group's inverters
+   * - flop
+     - ``DFFHQNx1``
+     - 1
+     - a pipeline stage or a state bit
+
+Drive strength 1 (``BUFx2`` is the smallest buffer that the flow may
+use) and the kit's regular Vt. The number of groups starts from 1.1% of
+the level's logic cells at global placement, and groups follow the
+logic: k-means over the placed cells gives their places, and a group is
+added at the farthest register until every register is within 16 um of
+a group's centre, which leaves 4 um of the 20 um goal to legalization.
+Each group then stands on the logic cell nearest its centre, so it is
+never in a macro's halo, a channel or, at the top, on the wrong side of
+the front end's fence; groups inside the fence join its region.
+
+How they are held:
+
+- Every input of a spare is on one net from the spare's own tie cell
+  (spare ``S``, tie cell ``S_tie``, net ``S_tie_net``), so freeing one
+  spare cuts one net and leaves every other spare tied. Tie-low inputs
+  hold each output at a constant. Outputs are unconnected.
+- Spare gates, their tie cells and tie nets are dont_touch, so repair
+  neither removes nor resizes them. The spare flops are not: a dont_touch
+  flop stops the clock tree builder. Their clock and data pins are tied
+  low, so they are not on the tree and no repair step has a path through
+  them.
+- The spare flops are on no scan chain. The chain scripts stitch every
+  scan flop (``SDFH``), and the spare is the kit's plain flop, because a
+  stitched spare would have live scan-enable, scan-in and clock nets that
+  a change must cut and stitch again before the flop can be used. The
+  cost is that a flop used in a change is not on a chain unless the
+  change also stitches it, and the scan flush then needs the new chain.
+- The constraint check after global placement leaves out only the spare
+  flops' tied clock pins from the unclocked register pins, and the spare
+  check on the final database proves every one of them tied.
+
+The spare check (``make bank-spare-check``, ``make top-spare-check``,
+both in ``make signoff``) reads each level's final database against the
+plan that the creation step wrote (``spares.txt`` beside the level's
+results). It fails if a spare or its tie cell was removed or resized, if
+a cell is named as a spare but not planned, if a spare input is on
+anything but its own tie net, if a spare output reaches anything, if a
+spare gate lost its dont_touch, if a spare is not placed, if the spares
+are more than 2% of the level's logic cells, or if any register is
+farther than 20 um from a group's centre. ``make bank-spare-check-test``
+and ``make top-spare-check-test`` break the final database in the check's
+own session, one fault of each kind but the share, and pass only if the
+check refuses it with exactly those faults.
+
+A metal-only change with the spares:
+
+- Layers: signals route from M2 up (to M6 in a bank, to M7 at the top),
+  and the cells' pins are on M1, so a change redraws V1 and M2 to M6 or
+  M7 with their vias. M1 and everything under it (the cells, their rails
+  and the taps) and the supply grid on M8 and M9 stay.
+- Tie nets: the used spare's net ``S_tie_net`` is removed whole, with its
+  wires and vias; the tie cell ``S_tie`` stays, its output unloaded. A
+  spare is used whole, since all its inputs are tied low: a NAND2 used as
+  an inverter takes the group's inverter instead.
+- Clock of a spare flop: its ``CLK`` is cut from its tie net and wired to
+  the nearest leaf net of the clock tree that clocks registers like the
+  ones it joins (the same clock gate, where they are gated). That adds one
+  sink's pin and a wire of up to about 20 um to that leaf's buffer, whose
+  delay grows with the load (not measured here), and the flop's insertion
+  is that leaf's. The tree is not rebuilt, and no buffer is added to it.
+  Setup and hold to and from the new flop, and the leaf's other sinks,
+  are then timed as for any change, and a hold miss takes the group's
+  buffer as a delay.
+- What still needs base layers: a change larger than the groups near it
+  hold, or of a kind that they lack (a flop with reset, a scan flop, a
+  clock gate, a wider gate than two of these make); a new or moved port,
+  which would change the abstract and the array pin order; a resized or
+  Vt-swapped cell; a new clock gate or a change to the tree; anything in
+  the register-file macros.
+
 Views
 -----
 

@@ -1,7 +1,13 @@
-# RELEASE 1.1 ECO
-# The released design's RTL and scripts stay as they are. The ECO's RTL and testbench changes are patches applied
-# to a copy of the sources under build/eco/src, and the ECO works on release 1.0's routed top database.
+# ECO ON A RELEASED TOP
+# Release 1.1 was an ECO on release 1.0's final top database (doc/release.rst). Since release 1.2 its RTL and
+# testbench changes are part of rtl/ and tb/, and the ECO level's sign-off configuration, design file and patches
+# are kept at release 1.1's commit a7da203 (and on main up to 8ab5b36). The general steps stay here for the next
+# change on a released top: the changes are patches (ECO_PATCHES) applied to a copy of the sources, the copy is
+# synthesised by the top's own synthesis, the registers whose next state changed are found with their new fan-in
+# cones, the cones go into the released database and are routed, and the flow's finishing steps write GDS and views.
+# No step here runs in make signoff or CI at this commit, and the patch list is empty.
 
+ECO_PATCHES ?=
 ECO_WORK    = $(CURDIR)/build/eco
 ECO_SOURCES = $(ECO_WORK)/src
 
@@ -9,7 +15,7 @@ ECO_SOURCES = $(ECO_WORK)/src
 eco-sources:
 	rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new
 	cp -r rtl tb macros designs scripts $(ECO_SOURCES).new/
-	for patch in eco/rtl.patch eco/tb.patch; do \
+	for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SOURCES).new < $$patch || exit 1; \
 	done
 	rm -rf $(ECO_SOURCES) && mv $(ECO_SOURCES).new $(ECO_SOURCES)
@@ -61,21 +67,13 @@ eco-route:
 eco-final: eco-route
 	[ -f $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(ECO_ROUTE_SUM) ] || $(ECO_FLOW) do-finish do-gds
 
-# SIGN-OFF OF THE ECO LEVEL
-.PHONY: signoff-eco
-signoff-eco:
-	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/msq_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) | tee build/signoff/msq_eco.log
-	tail -n 1 build/signoff/msq_eco.log | grep -Eq '^SIGNOFF PASS( |$$)'
-
-# The ECO level's RTL and testbench for CI
-.PHONY: ci-signoff-eco
-ci-signoff-eco: eco-sources
-	$(SIGNOFF) run signoff/msq_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/msq_eco.ci
+# SIGN-OFF OF AN ECO LEVEL
+# Sign-off needs a configuration of the level's own (release 1.1's signoff/msq_eco.toml at commit a7da203), which
+# names the released and the changed databases and the cells that the change may touch; ECO_SIGNOFF is its folder.
 
 # OWN CHECKS OF THE ECO LEVEL
 # The release's checks on the patched RTL, the ECO's database and sign-off's extraction of it.
-ECO_SIGNOFF = $(CURDIR)/build/signoff/msq_eco
+ECO_SIGNOFF ?= $(CURDIR)/build/signoff/msq_eco
 ECO_FLAT    = MSQ_FLAT_WORK=$(ECO_WORK)/flat $(FLAT_ENV)
 .PHONY: eco-xcheck eco-scan-flush eco-flat-timing eco-flat-insertion eco-vt-share eco-flat-checks eco-own-checks
 eco-xcheck:

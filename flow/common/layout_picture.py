@@ -15,6 +15,8 @@ KINDS = [
     ("macro", 0x8050b0, 0xffffff, 0),
     ("wire_M7", 0xd0d0d0, 0xd0d0d0, 0),
     ("pin", 0xffffff, 0xffffff, 0),
+    ("spare", 0xff40ff, 0xff40ff, 0),
+    ("spare_group", 0xff40ff, 0xff40ff, 1),
 ]
 
 shapes_file, png_file = sys.argv[1], sys.argv[2]

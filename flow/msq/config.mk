@@ -96,6 +96,12 @@ export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(MSQ_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MSQ_FLOW)/global_place.tcl
+# Spare cells after global placement (flow/common/spares.tcl): spares of 1.1% of the logic cells at that stage, and
+# every register planned within 16 um of a group's centre, for at most 20 um once placed.
+export MSQ_SPARE_SHARE = 0.011
+export MSQ_SPARE_REACH = 16
+# The flow passes the macro halo to the floorplan only, so the spares take their own copy.
+export MSQ_SPARE_HALO = $(MACRO_PLACE_HALO)
 export PRE_DETAIL_PLACE_TCL = $(MSQ_FLOW)/detail_place.tcl
 
 # Scan enable stays a timed input in the flow, so that shift paths get

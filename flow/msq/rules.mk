@@ -23,7 +23,8 @@ top-stale:
 	$(call top_stale,2_3_floorplan_tapcell,flow/msq/tapcell.tcl)
 	$(call top_stale,2_4_floorplan_pdn,flow/msq/pdn.tcl flow/msq/pins.tcl flow/msq/pin_reach.tcl flow/msq/pdn_thin.tcl)
 	$(call top_stale,3_3_place_gp,flow/msq/pre_global_place.tcl flow/msq/global_place.tcl flow/msq/scan_stitch.tcl \
-	  flow/common/check_constraints.tcl,$(call top_setting,PLACE_DENSITY))
+	  flow/common/check_constraints.tcl flow/common/spares.tcl flow/common/spare_kinds.tcl,\
+	  $(call top_setting,PLACE_DENSITY|MSQ_SPARE_[A-Z]+))
 	$(call top_stale,3_5_place_dp,flow/msq/detail_place.tcl)
 	$(call top_stale,4_1_cts,flow/msq/clock_tree_pre.tcl flow/msq/clock_tree_post.tcl flow/msq/scan_reorder.tcl flow/common/hold_cells.tcl flow/common/wire_rc.tcl)
 	$(call top_stale,5_1_grt,flow/msq/global_route_pre.tcl)

@@ -49,6 +49,12 @@ export PLACE_DENSITY         = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(MSQ_ROOT)/flow/msq_bank/global_place.tcl
+# Spare cells after global placement (flow/common/spares.tcl): spares of 1.1% of the logic cells at that stage, and
+# every register planned within 16 um of a group's centre, for at most 20 um once placed.
+export MSQ_SPARE_SHARE = 0.011
+export MSQ_SPARE_REACH = 16
+# The flow passes the macro halo to the floorplan only, so the spares take their own copy.
+export MSQ_SPARE_HALO = $(MACRO_PLACE_HALO)
 export POST_DETAIL_PLACE_TCL = $(MSQ_ROOT)/flow/msq_bank/detail_place.tcl
 export SKIP_REPORT_METRICS   = 1
 

@@ -31,8 +31,21 @@ expect_failure macros $checks/check_macros.tcl
 [[lindex [lsearch -all -inline [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}}] ?*] 0] findITerm VDD] disconnect
 expect_failure supplies $checks/check_supplies.tcl
 
-# An output port with no output delay
+# The spare flops' tied clock pins pass the constraint check, and a tied clock pin of any other flop does not.
 read_sdc $::env(MSQ_SDC)
+expect_success constraints_spares $checks/check_constraints.tcl
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] tied_clock_tie]
+set tied_net [odb::dbNet_create $block tied_clock]
+[$tie findITerm L] connect $tied_net
+set tied_flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] tied_clock_flop]
+[$tied_flop findITerm CLK] connect $tied_net
+[$tied_flop findITerm D] connect $tied_net
+expect_failure constraints_unclocked $checks/check_constraints.tcl
+odb::dbInst_destroy $tied_flop
+odb::dbInst_destroy $tie
+odb::dbNet_destroy $tied_net
+
+# An output port with no output delay
 set net [odb::dbNet_create $block spare_output]
 odb::dbBTerm_create $net spare_output
 [[lindex [lsearch -all -inline [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}}] ?*] 1] findITerm QN] disconnect
