@@ -523,9 +523,11 @@ Release 1.1
 
 Release 1.1 changes only the conflict counters, which stop at 65,535 in
 place of wrapping (Honeyguide-MSQ interface, Configuration ring). Its RTL
-and testbench are release 1.0's with ``eco/rtl.patch`` and ``eco/tb.patch``
-applied, which ``make eco-sources`` does in a copy under ``build/eco/src``.
-The bench gains one run, and the eleven others are unchanged.
+and testbench were release 1.0's with two patches applied in a copy (at
+commit a7da203). From release 1.2 the patches are part of ``rtl/`` and
+``tb/``, and ``saturate`` is in the top's list of bench runs, so sign-off's
+bench, coverage, mutant and gate-level checks at the top run it. The bench
+gains one run, and the eleven others are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +568,7 @@ result's arrival, which the bench allows for with a window of three
 cycles. The held value is read once, during traffic.
 
 Results on the release 1.1 RTL, with sign-off's bench, coverage and mutant
-checks on ``signoff/msq_eco.toml``:
+checks on the ECO level's configuration at commit a7da203:
 
 .. list-table::
    :header-rows: 1

@@ -100,14 +100,43 @@ if {$::clock_tree_built} {
 }
 puts "clocks $::env(MSQ_CLOCKS)"
 
-# A register that no clock reaches would be left out of every figure.
-set clocked [llength [all_registers -clock [all_clocks] -clock_pins]]
-set unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]
+# A register that no clock reaches would be left out of every figure. The spare flops' clock pins are tied low by
+# design (flow/common/spares.tcl): they alone are left out, each only if its name is a spare flop's and a tie cell
+# drives its clock.
+set clocked_pins [dict create]
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
+  dict set clocked_pins [get_full_name $pin] 1
+}
+set unclocked 0
+set spare_clocks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $clocked_pins $name]} continue
+  set tied 0
+  if {[regexp {(^|/)spare_g[0-9]+_dff_[0-9]+/CLK$} $name]} {
+    set others [$pin connected_pin_iterator]
+    while {[$others has_next]} {
+      set other [$others next]
+      if {$other ne $pin && [$other is_leaf] && [$other is_driver]
+          && [string match TIELO* [get_property [$other instance] ref_name]]} {
+        set tied 1
+      }
+    }
+    $others finish
+  }
+  if {$tied} {
+    dict set spare_clocks $name 1
+  } else {
+    incr unclocked
+  }
+}
+puts "spare flops with tied clocks, left out: [dict size $spare_clocks]"
 if {$unclocked} {
   flat_fail "$unclocked register clock pins are reached by no clock"
 }
 set falling_only 0
 foreach pin [all_registers -clock_pins] {
+  if {[dict exists $spare_clocks [get_full_name $pin]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
     incr falling_only

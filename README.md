@@ -179,14 +179,19 @@ the project's own checks with their self-tests. Other targets:
 | `make top-check`, `make top-guide-map` | the top's floorplan targets with the spine's density by region; the global route's guide use over the spine |
 | `make top-router-capacity`, `make top-pin-order` | the global router's tracks over a bank; the array port's pin order |
 | `make xcheck`, `make flat-checks`, `make vt-share` | own checks |
-| `make eco-sources`, `make eco-synth`, `make eco-cones`, `make eco-final` | release 1.1: the patched sources, their synthesis, the changed registers and their cones, and the ECO on release 1.0's routed top to GDS |
-| `make signoff-eco`, `make eco-xcheck`, `make eco-scan-flush`, `make eco-flat-checks`, `make eco-views`, `make eco-liberty-check` | release 1.1's sign-off, own checks and hand-off views |
+| `make bank-spare-check`, `make top-spare-check` (and `-test`) | the spare cells of each level's final database against their plan, and the check's self-test |
+| `make release-compare RELEASE_OLD=DIR`, `make release-compare-test` | each level's LEF and the array pin table against another release's, and the comparison's self-test |
+| `make eco-sources`, `make eco-synth`, `make eco-cones`, `make eco-final` | the general steps of an ECO on a released top (release 1.1's method, doc/release.rst); not run at this commit |
 
-`make signoff` rebuilds both levels from the RTL to GDS and views, runs the
-sign-off command at each level and the project's own checks, and passes only
-on SIGNOFF PASS at both levels with every own check passing. It takes about
-four hours at `NUM_CORES=12` and needs about 37 GB of memory at detailed
-routing. `scripts/stage_times.sh` prints the wall time of each stage.
+`make signoff` builds release 1.2: both levels from the RTL to GDS and
+views, the sign-off command at each level, the project's own checks (the
+spare checks among them) and the top's hand-off views with their checks.
+It passes only on SIGNOFF PASS at both levels with every own check passing.
+It needs about 37 GB of memory at detailed routing; its wall time at
+`NUM_CORES=12` is given under Release 1.2 with the run that measured it.
+`scripts/stage_times.sh` prints the wall time of each stage. Releases 1.0
+and 1.1 are rebuilt and signed off by `make signoff` at their own commits
+(doc/release.rst).
 
 Tools: the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs a level off), OpenROAD-flow-scripts in `/opt/orfs/flow`
@@ -198,7 +203,7 @@ committed.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`, `interface.rst`), verification plan, design review, integration notes, release 1.0 (`release.rst`) |
+| `doc/` | specification (`plan.rst`, `interface.rst`), verification plan, design review, integration notes, releases 1.0 to 1.2 (`release.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | simulation model of `fakeregfile_64x64` |
 | `model/` | Python reference model |
