@@ -54,6 +54,15 @@ odb::dbBTerm_create $net spare_output
 [$block findBTerm spare_output] setIoType OUTPUT
 expect_failure constraints $checks/check_constraints.tcl
 
+# The swap runs at the floorplan, before the spare cells exist. The spare flops (plain flops with their output
+# unconnected, created after global placement) leave this placed database first, so that the swap sees what it sees
+# in the flow.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g[0-9]+_dff_[0-9]+$} [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # A flop with an asynchronous set and reset stays as it is, and a flop without a scan twin stops the swap
 odb::dbInst_create $block [[ord::get_db] findMaster DFFASRHQNx1_ASAP7_75t_L] spare_reset_flop
 expect_success scan_swap_kept $checks/scan_swap.tcl
