@@ -495,6 +495,33 @@ Each group then stands on the logic cell nearest its centre, so it is
 never in a macro's halo, a channel or, at the top, on the wrong side of
 the front end's fence; groups inside the fence join its region.
 
+At each level (bank run r9, top run r19; the bank's spares stand in each
+of the eight banks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spares (and as many tie cells)
+     - share of the level's logic cells
+     - farthest register from a group's centre
+   * - ``msq_bank``
+     - 7 (all by share)
+     - 84: NAND2 14, NOR2 14, INV 14, BUF 7, AOI21 7, OAI21 7, XOR2 7,
+       AO22 7, DFFHQN 7
+     - 0.97% of 8,625
+     - 16.6 um
+   * - ``msq``
+     - 58 (46 by share, 12 added for reach)
+     - 696: NAND2 116, NOR2 116, INV 116, BUF 58, AOI21 58, OAI21 58,
+       XOR2 58, AO22 58, DFFHQN 58
+     - 1.27% of 54,958
+     - 15.7 um
+
+The pictures runs/msq_bank r9_spares.png and runs/msq r19_spares.png
+show where they stand: spare cells in magenta, each group framed.
+
 How they are held:
 
 - Every input of a spare is on one net from the spare's own tie cell

@@ -1,6 +1,94 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 carries spare cells at both levels, so that a change after
+tape-out can be made in the metal layers alone (integration notes, Spare
+cells). Its function is release 1.1's: the saturating conflict counters
+are part of ``rtl/`` and the ``saturate`` run of ``tb/`` is in the top's
+bench list. It is a new build of both levels from the RTL with release
+1.1's floorplan, outline, pins and pin order, supply grid, clock plan and
+repair steps. ``make signoff`` builds and signs it off at both levels with
+every own check, the spare checks among them, and the top's hand-off
+views.
+
+Where it stands (figures from the runs named):
+
+- The bank (run r9, runs/msq_bank r9_spares) is signed off: SIGNOFF PASS
+  with the lock compared, setup +16.8 ps at SS, hold +7.1 ps at FF, IR
+  0.92% / 1.15% (estimate), and ``signoff run --release`` passes; 84
+  spares in 7 groups, 0.97% of its logic
+  cells, every register within 16.6 um of a group. Its LEF equals release
+  1.1's in size and all 498 pins.
+- The top is not signed off yet. The first ``make signoff`` from a clean
+  checkout (run r19, runs/msq r19_signoff, 3 h 31 min) passed every own
+  check and every sign-off check of the top but two: hold at FF misses by
+  2.7 ps on one endpoint (``arr_wb_row[506]``) and five pins are over the
+  320 ps slew limit, both left by the ECO stage's reroute. The spare check
+  passes at the top (696 spares in 58 groups, 1.27%, farthest register
+  15.7 um), and its LEF and array pin table equal release 1.1's.
+- The fixes are in the flow (a hold round and the logged slew misses in
+  the Vt step, and a repeater stage for a slew miss that no Vt swap can
+  take); their run on r19's database is run r20 (runs/msq runs).
+
+Slacks beside release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (e2)
+     - release 1.2 (r19)
+   * - setup at SS, top
+     - +3.48 ps
+     - +22.8 ps
+   * - hold at FF, top
+     - +1.823 ps
+     - -2.669 ps (one endpoint)
+   * - hold at SS, top
+     - +8.086 ps
+     - +7.254 ps
+   * - flat setup at SS / hold at FF
+     - +3.5 / +4.0 ps
+     - +17.9 / +0.4 ps
+   * - bank setup / hold
+     - +22.7 / +6.3 ps
+     - +16.8 / +7.1 ps
+   * - clock insertion and skew, flat at SS
+     - 273.6 to 352.9 ps, 79.3 ps
+     - 284.7 to 371.8 ps, 87.1 ps
+   * - SLVT share, flat
+     - 14.0%
+     - 13.8%
+   * - static IR drop VDD / VSS, top (estimate)
+     - 1.41% / 1.42%
+     - 1.34% / 1.36%
+   * - power (estimate)
+     - 169.15 mW
+     - 169.26 mW
+
+Rebuilding each release
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each release is rebuilt and signed off from its own commit, in a clean
+checkout with an empty ``build/``:
+
+- Release 1.0: commit 091a943, ``make signoff NUM_CORES=12``, then
+  ``signoff run signoff/msq_bank.toml --release`` and ``signoff run
+  signoff/msq.toml --release``.
+- Release 1.1: commit a7da203, ``make signoff NUM_CORES=12`` (release 1.0,
+  then the ECO level ``msq_eco``), then ``signoff run signoff/msq_eco.toml
+  --release``. The ECO level's configuration (``signoff/msq_eco.toml``),
+  design file and patches live at that commit, and on main up to commit
+  8ab5b36; ``eco/`` on main keeps the general steps (sources with patches,
+  synthesis, changed registers and their cones, the edit and route of a
+  released database, views) for the next change on a released top.
+- Release 1.2: ``make signoff NUM_CORES=12`` at the commit that this
+  section will name once both levels are signed off, then ``signoff run
+  --release`` at both levels.
+
 Release 1.1
 -----------
 

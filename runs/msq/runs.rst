@@ -167,3 +167,11 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - 1 (CUGR)
      - 6 (router after the ECO reroute), all met by the pad trim; routing, LVS and DRC clean (sign-off)
      - 8,822.8
+   * - r19, ``make signoff`` from a clean checkout at commit b8ed39d: release 1.2, with spare cells
+     - the whole target in 3 h 31 min: the bank signed off; the top SIGNOFF FAIL on hold and slew; every own check passed (runs/msq r19_signoff)
+     - +22.8 (sign-off, extracted, SS)
+     - 0
+     - +7.3 at SS, -2.7 at FF on one endpoint (sign-off); +0.4 flat at FF
+     - not read
+     - 5 slew pins over 320 ps; routing, LVS and DRC clean (sign-off)
+     - 8,898.6

@@ -78,3 +78,11 @@ Bank partition runs
      - 0
      - 0
      - 1,688
+   * - r9, release 1.2 with spare cells (84 in 7 groups), SIGNOFF PASS; rebuilt byte for byte by ``make signoff`` r19
+     - GDS, views, whole sign-off run (runs/msq_bank r9_spares)
+     - +16.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 1,701

@@ -91,6 +91,35 @@ steps ran one by one, and every figure below equals e1's.
 | routing, LVS, DRC | clean | clean |
 | Liberty views against flat timing | 144 paths within 3 ps | 144 paths within 3 ps, no fault |
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds spare cells at both levels for metal-only changes after
+tape-out (doc/integration.rst, Spare cells), with release 1.1's function
+now in `rtl/` and `tb/`. `make signoff` builds and signs off release 1.2.
+Figures from run r19 (`make signoff` from a clean checkout of commit
+b8ed39d, runs/msq r19_signoff) and bank run r9 (runs/msq_bank r9_spares),
+beside release 1.1's (e2):
+
+| figure | release 1.1 (e2) | release 1.2 (r19, r9) |
+|---|---|---|
+| bank: setup at SS / hold at FF | +22.7 / +6.3 ps | +16.8 / +7.1 ps, SIGNOFF PASS |
+| top: setup at SS | +3.5 ps | +22.8 ps |
+| top: hold at FF | +1.8 ps | -2.7 ps on one endpoint: not signed off |
+| top: slew | met | 5 pins over 320 ps (worst 351 ps): not signed off |
+| flat setup at SS / hold at FF | +3.5 / +4.0 ps | +17.9 / +0.4 ps |
+| clock insertion and skew, flat at SS | 273.6 to 352.9 ps, 79.3 ps | 284.7 to 371.8 ps, 87.1 ps |
+| SLVT share, flat | 14.0% | 13.8% |
+| static IR drop VDD / VSS, top (estimate) | 1.41% / 1.42% | 1.34% / 1.36% |
+| spares: bank / top | none | 84 in 7 groups (0.97%) / 696 in 58 groups (1.27%) |
+| farthest register from a spare group: bank / top | | 16.6 / 15.7 um (at most 20) |
+| LEF of each level, array pin table | | equal to release 1.1's |
+| `make signoff` wall time | 5 h 19 min (with the ECO) | 3 h 31 min |
+
+The top's two misses come from the ECO stage's reroute (runs/msq
+r19_signoff, Cause). The flow now has a hold round and the logged slew
+misses in its Vt step and a repeater stage after it; release 1.2 is signed
+off only when `make signoff` from a clean checkout passes at both levels.
+
 ## Status
 
 Both levels are signed off. Run r15, `make signoff` from a clean checkout
@@ -151,6 +180,15 @@ and the Vt share. The hand-off views were built with `make eco-views` on
 e2's data, and their Liberty check found no fault.
 
 Open, and weaknesses (doc/release.rst lists them with their figures):
+
+- Release 1.2's top is not signed off: run r19 misses hold at FF by 2.7 ps
+  on one endpoint and the slew limit on five pins (above). The repair
+  steps that take them are written and run r20 applies them to r19's
+  database; a clean `make signoff` with them has not run yet.
+- The ECO stage's repair session reads slew differently from sign-off on
+  a few long nets (r19: `_43359_/Y` within the limit in the session, 351
+  ps in sign-off's sessions); the Vt step therefore takes the misses that
+  the sign-off sessions log, at most five a mode and corner.
 
 - Timing, power and IR figures that rest on the register file's
   typical-only views are estimates.
