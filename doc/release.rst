@@ -29,9 +29,13 @@ Where it stands (figures from the runs named):
   320 ps slew limit, both left by the ECO stage's reroute. The spare check
   passes at the top (696 spares in 58 groups, 1.27%, farthest register
   15.7 um), and its LEF and array pin table equal release 1.1's.
-- The fixes are in the flow (a hold round and the logged slew misses in
-  the Vt step, and a repeater stage for a slew miss that no Vt swap can
-  take); their run on r19's database is run r20 (runs/msq runs).
+- Run r20 (runs/msq r20_repair) ran the revised Vt step on r19's
+  database: one cell one Vt slower takes the hold miss (worst hold at FF
+  +0.586 ps in the step's sign-off-equivalent sessions) and one cell to
+  SLVT takes ``_43359_``'s slew. Four D pins at the end of a 147 um net
+  stay over the slew limit by 8 to 9 ps: a repeater trial
+  (``flow/msq/eco_slew.tcl``) left 38 router violations and is not in the
+  flow. Release 1.2's top stays open on that slew.
 
 Slacks beside release 1.1's:
 

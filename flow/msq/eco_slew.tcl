@@ -5,6 +5,10 @@
 # driver and its loads, which is placed among the locked cells and routed with its two nets alone, globally and in
 # detail, keeping every other wire.
 #
+# Status: make top-eco-slew runs it, and top-final does not yet. On r19's database the detailed route of the two nets
+# (with a scan-enable net that lost its wires on DRT-1231) ended at 38 violations, shorts on M6 between the new wires
+# and existing ones, and the stage stopped there (runs/msq r20).
+#
 # The ECO stage's own session is read up to its sign-off timing of the routed database (MSQ_ODB), whose slew misses
 # are those that sign-off reports (up to five a mode and corner). A database without a slew miss is left as it is.
 set ::env(MSQ_TIMING_ONLY) 1

@@ -54,7 +54,9 @@ top-eco-vt: top-eco
 	  MSQ_ECO_DIR=$(TOP_WORK)/eco_vt RUN_LOG_NAME_STEM=5_2_route_eco_vt && echo $$sum > $(TOP_ECO_VT_SUM)
 
 # A slew miss that the Vt swaps cannot take gets a repeater on its net, routed with its two nets alone. The step runs
-# again when the Vt step or its scripts change.
+# again when the Vt step or its scripts change. It is not part of top-final: on r19's database its detailed route left
+# 38 violations (shorts on M6 where the rerouted 147 um net and the repeater's net meet existing wires), and the stage
+# then stops (runs/msq r20).
 TOP_ECO_SLEW_SUM = $(TOP_RESULTS)/5_2_route.eco_slew
 .PHONY: top-eco-slew
 top-eco-slew: top-eco-vt
@@ -87,8 +89,8 @@ top-cts: top-stale
 	$(TOP_FLOW) cts
 top-grt: top-stale
 	$(TOP_FLOW) 5_1_grt
-top-route: top-eco-slew
-top-final: top-eco-slew
+top-route: top-eco-vt
+top-final: top-eco-vt
 	$(TOP_FLOW) finish
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports

@@ -175,3 +175,11 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - not read
      - 5 slew pins over 320 ps; routing, LVS and DRC clean (sign-off)
      - 8,898.6
+   * - r20, r19's top with the revised Vt step (hold round, logged slew misses) and a repeater trial, in the work tree
+     - final database and GDS; the repeater stage stopped at 38 router violations and wrote nothing (runs/msq r20_repair)
+     - +22.8 (ECO stage's sign-off-equivalent sessions, SS)
+     - 0
+     - +0.586 at FF (same sessions)
+     - not read
+     - 4 slew pins over 320 ps (328 ps)
+     - not read

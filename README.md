@@ -116,9 +116,13 @@ beside release 1.1's (e2):
 | `make signoff` wall time | 5 h 19 min (with the ECO) | 3 h 31 min |
 
 The top's two misses come from the ECO stage's reroute (runs/msq
-r19_signoff, Cause). The flow now has a hold round and the logged slew
-misses in its Vt step and a repeater stage after it; release 1.2 is signed
-off only when `make signoff` from a clean checkout passes at both levels.
+r19_signoff, Cause). The Vt step now has a hold round and takes the slew
+misses that the sign-off sessions log; on r19's database (run r20,
+runs/msq r20_repair) it takes the hold miss (+0.586 ps at FF) and one slew
+driver, and four D pins at the end of a 147 um net stay 8 to 9 ps over
+the 320 ps limit. A repeater trial on that net left 38 router violations
+and is not in the flow. Release 1.2 is signed off only when `make signoff`
+from a clean checkout passes at both levels.
 
 ## Status
 
@@ -182,9 +186,11 @@ e2's data, and their Liberty check found no fault.
 Open, and weaknesses (doc/release.rst lists them with their figures):
 
 - Release 1.2's top is not signed off: run r19 misses hold at FF by 2.7 ps
-  on one endpoint and the slew limit on five pins (above). The repair
-  steps that take them are written and run r20 applies them to r19's
-  database; a clean `make signoff` with them has not run yet.
+  on one endpoint and the slew limit on five pins (above). The Vt step's
+  hold round and logged slew misses take all but four slew pins on r19's
+  database (run r20); those four need a repeater or a larger slew margin
+  in the ECO stage's repair, and a clean `make signoff` has not run with
+  either.
 - The ECO stage's repair session reads slew differently from sign-off on
   a few long nets (r19: `_43359_/Y` within the limit in the session, 351
   ps in sign-off's sessions); the Vt step therefore takes the misses that
