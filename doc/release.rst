@@ -35,7 +35,9 @@ Where it stands (figures from the runs named):
   SLVT takes ``_43359_``'s slew. Four D pins at the end of a 147 um net
   stay over the slew limit by 8 to 9 ps: a repeater trial
   (``flow/msq/eco_slew.tcl``) left 38 router violations and is not in the
-  flow. Release 1.2's top stays open on that slew.
+  flow. Sign-off of r20's database, with the lock compared, passes every
+  check but ``electrical`` (29 passed): release 1.2's top stays open on
+  those four slew pins.
 
 Slacks beside release 1.1's:
 

@@ -69,5 +69,17 @@ full route, with no local route around old wiring (not tried yet).
 Sign-off
 --------
 
-``make signoff-top NUM_CORES=10`` on r20's final database in the work tree,
-with the lock compared: see below.
+``make signoff-top NUM_CORES=10`` on r20's final database in the work tree
+at commit ab8f10c, with the lock compared (48 min):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 308 s
+   FAIL  electrical   7 of 13 items passed, 301 s
+           fail slew/func/SS: 4 pins over; worst u_load.g_beat[1].g_column[2].stored[61]$_DFF_P_/D 0.3283 ns (at most 0.32), u_load.g_beat[0].g_column[2].stored[61]$_DFF_P_/D 0.3282 ns (at most 0.32)
+   SIGNOFF FAIL msq (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +22.8 ps at SS and hold +0.586 ps at FF, as the Vt step's sessions
+read them; the lock, gatesim, mutants, DRC, LVS, IR (1.36%, estimate) and
+``record`` pass. Only the four slew pins keep the top from sign-off. Hold
+at FF is thinner than release 1.1's +1.8 ps.

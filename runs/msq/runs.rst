@@ -179,7 +179,7 @@ clocks. Overflow is that of a trial global route, which is not kept.
      - final database and GDS; the repeater stage stopped at 38 router violations and wrote nothing (runs/msq r20_repair)
      - +22.8 (ECO stage's sign-off-equivalent sessions, SS)
      - 0
-     - +0.586 at FF (same sessions)
+     - +0.586 at FF (sign-off, lock compared: SIGNOFF FAIL on electrical alone)
      - not read
-     - 4 slew pins over 320 ps (328 ps)
-     - not read
+     - 4 slew pins over 320 ps (328 ps); routing, LVS and DRC clean (sign-off)
+     - 8,898.6

@@ -120,8 +120,9 @@ r19_signoff, Cause). The Vt step now has a hold round and takes the slew
 misses that the sign-off sessions log; on r19's database (run r20,
 runs/msq r20_repair) it takes the hold miss (+0.586 ps at FF) and one slew
 driver, and four D pins at the end of a 147 um net stay 8 to 9 ps over
-the 320 ps limit. A repeater trial on that net left 38 router violations
-and is not in the flow. Release 1.2 is signed off only when `make signoff`
+the 320 ps limit; sign-off of that database passes every check but
+`electrical` (29 passed, lock compared). A repeater trial on that net left
+38 router violations and is not in the flow. Release 1.2 is signed off only when `make signoff`
 from a clean checkout passes at both levels.
 
 ## Status
