@@ -83,3 +83,16 @@ Setup +22.8 ps at SS and hold +0.586 ps at FF, as the Vt step's sessions
 read them; the lock, gatesim, mutants, DRC, LVS, IR (1.36%, estimate) and
 ``record`` pass. Only the four slew pins keep the top from sign-off. Hold
 at FF is thinner than release 1.1's +1.8 ps.
+
+Trial: a larger slew margin in the ECO stage
+--------------------------------------------
+
+The ECO stage ran again on r19's routed database with ``repair_design
+-slew_margin 15`` in place of 5, at 12 threads in the work tree (a trial,
+not committed). The repair found 46 slew misses on its estimated wires
+(30 at 5%) and inserted 33 buffers in 37 nets (21 in 29), but not on
+``net6121``: after the full reroute the stage's sign-off-equivalent
+sessions read the same four D pins at 338.7 ps at SS (setup +9.4 ps, hold
++7.5 ps at SS and +0.9 ps at FF). The repair's estimate of that net is
+therefore far below its routed slew, and the cause lies in the net's
+routed path, which has not been read yet. The margin stays at 5%.
