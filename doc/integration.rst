@@ -252,9 +252,9 @@ these streams from the same reset.
        micro-op and beat is discarded. The core leaves reset 10 or 11 cycles
        after ``rst_n`` rises. ``ins_ready`` and ``ld_ready`` rise at the
        edge that ends the reset, so a transfer can be taken in the first
-       cycle after it. Results on ``arr_wb_*`` in reset and in the eight
-       cycles after it are discarded. The ring keeps its contents. A capture
-       that reaches the core in reset returns ``capture_ok`` 0.
+       cycle after it. Results on ``arr_wb_*`` in reset are discarded. The
+       ring keeps its contents. A capture that reaches the core in reset
+       returns ``capture_ok`` 0.
    * - ``ring_rst_n``
      - The ring ignores ``ring_shift``, ``ring_update`` and
        ``ring_capture``, and ``ring_out`` is low. The chain and the holding
@@ -275,8 +275,9 @@ the defaults: hash h(r) = r[0], dual issue, and both tile moves enabled.
 - A new hash select is shifted in, copied with ``ring_update``, and takes
   effect at the next core reset, because rows stored under one hash cannot
   be read under another.
-- The issue enables take effect a few core cycles after ``ring_update`` and
-  can be changed in mid-traffic.
+- The issue enables take effect within five core cycles of the
+  ``ring_clk`` edge at which the holding registers take the update
+  (interface, Configuration ring), and can be changed in mid-traffic.
 - To read the counters, the controller pulses ``ring_capture``, waits 9
   ring cycles and shifts the chain out. ``capture_ok`` tells whether the
   core answered.

@@ -258,7 +258,8 @@ Instruction port
 
 A word is accepted in the cycle when ``ins_valid`` and ``ins_ready`` are both
 high. ``ins_data`` is held while ``ins_valid`` is high and ``ins_ready`` is
-low. ``ins_ready`` may be high while ``ins_valid`` is low.
+low. ``ins_ready`` may be high while ``ins_valid`` is low. Outside reset,
+``ins_ready`` is high whenever no accepted word is waiting to be decoded.
 
 Array port
 ----------
@@ -301,8 +302,8 @@ tag unchanged as well.
 The array returns each valid slot exactly four cycles after it left: a slot
 on ``arr_rd_*`` in cycle t comes back on ``arr_wb_*`` in cycle t + 4 in the
 same slot, with ``arr_wb_tag`` equal to bits 6:0 of the operand tag.
-Results are never stalled. A result that arrives while the core is in reset,
-or in the eight cycles after, is discarded.
+Results are never stalled. A result that arrives while the core is in reset
+is discarded.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +327,15 @@ Loads
 A load beat is accepted in the cycle when ``ld_valid`` and ``ld_ready`` are
 both high. Beats may arrive before the instruction that takes them: the
 block holds up to four beats, and up to four load instructions wait for
-theirs. VLOAD takes one beat. TLOAD takes 16, row 0 first.
+theirs. VLOAD takes one beat. TLOAD takes 16, row 0 first. Outside reset,
+``ld_ready`` is high whenever no beat is held.
 
 Stores
 ------
 
 A store beat is taken in the cycle when ``st_valid`` and ``st_ready`` are both
-high. ``st_data`` is held while ``st_valid`` is high and ``st_ready`` is low.
+high. ``st_valid`` stays high, and ``st_data`` is held, until the beat is
+taken.
 ``st_ready`` is used in the cycle it is presented: it selects whether the
 store output register moves on, so its input budget is tighter than a
 registered port's (plan, Port budgets). TSTORE sends 16 beats, row 0 first;
@@ -400,7 +403,9 @@ so it leaves reset 10 or 11 cycles after ``rst_n`` rises. In reset:
 - every tile reads as zero until it is written.
 - operand register contents are undefined until written.
 - the conflict counters are cleared.
-- the hash select is taken from the ring, and kept until the next core reset.
+- the core follows the ring's hash select as it follows the enables, and
+  keeps the value that it holds when the reset ends until the next core
+  reset.
 
 ``rst_n`` also resets the cluster's ends of the instruction, load and store
 streams: a beat that was offered and not taken before the reset is not
@@ -428,8 +433,10 @@ Configuration ring
 ------------------
 
 The chain is 38 bits, ``chain[37:0]``, clocked by ``ring_clk``. In a cycle
-with ``ring_shift`` high, ``chain`` becomes ``{ring_in, chain[37:1]}``.
-``ring_out`` is ``chain[0]``, registered. With ``ring_shift`` low,
+with ``ring_shift`` high, ``chain`` becomes ``{ring_in, chain[37:1]}``. The
+ring inputs pass a boundary register, so a shift, update or capture on the
+pins in ring cycle k acts at the ``ring_clk`` edge that ends cycle k + 1.
+``ring_out`` is ``chain[0]``. With ``ring_shift`` low,
 ``ring_update`` high copies ``chain[4:0]`` to the holding registers. Only one
 of ``ring_shift``, ``ring_update`` and ``ring_capture`` may be high in a
 cycle; with more than one, shift wins over update, and update over capture.
@@ -473,22 +480,24 @@ cycle; with more than one, shift wins over update, and update over capture.
      - read only: counter, below
 
 The core takes a new holding register value once two successive samples of
-it through the synchronizers agree, a few core cycles after the update.
+it through the synchronizers agree: it uses the value from the fourth or
+fifth rising edge of ``clk`` after the ``ring_clk`` edge at which the holding
+registers take it, so within five ``clk`` cycles.
 Changing an issue enable during traffic is safe at any time: it only changes
 when later micro-ops issue.
 
 ``ring_capture`` starts a snapshot. The core copies both counters into a
-snapshot register, and exactly 8 ring cycles after the cycle with
-``ring_capture`` high the chain loads ``chain[37:5]`` with the snapshot and
-``capture_ok``, and ``chain[4:0]`` with the holding registers. ``capture_ok``
-is 1 when the core acknowledged in time; it is 0 if the core was in reset,
-and the counter fields then hold the last snapshot taken. The controller
-waits 9 ring cycles after ``ring_capture`` before it shifts. A capture while
-another is pending is ignored. ``capture_ok`` is 0 when the core is in reset
-when the request reaches it, even if it leaves reset before the load, and the
-counter fields then hold the last snapshot that the ring received (zero after
-a ring reset). An event in the cycle in which the core answers counts in the
-next snapshot.
+snapshot register, and the chain loads ``chain[37:5]`` with the snapshot and
+``capture_ok``, and ``chain[4:0]`` with the holding registers, at the
+``ring_clk`` edge that ends the eighth ring cycle after the cycle with
+``ring_capture`` high on the pins. The controller waits 9 ring cycles after
+``ring_capture`` before it shifts. ``ring_capture`` in the seven ring cycles
+after an accepted capture is ignored. ``capture_ok`` is 1 when the core
+acknowledged in time. It is 0 when the core is in reset when the request
+reaches it, even if it leaves reset before the load, and the counter fields
+then hold the last snapshot that the ring received (zero after a ring
+reset). An event in the cycle in which the core answers counts in the next
+snapshot.
 
 Both counters count from the core reset. In release 1.0 each wraps at
 2^16, which at 937.5 MHz is 69.9 us of core cycles. From release 1.1 each
@@ -650,4 +659,5 @@ accumulator read on the pins in cycle n + 1 returns the old value and one in
 cycle n + 2 the new. An operand register read on the pins in the same cycle
 as the write returns the new value, and one in cycle n - 1 the old. A
 request on the pins while ``rst_n`` is low is dropped, and stored data is
-kept.
+kept. A request on the pins in the cycle before ``rst_n`` falls may be
+carried out or dropped.

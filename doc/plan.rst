@@ -90,7 +90,8 @@ The issue queue has eight micro-op entries and issues in program order. In
 each cycle the select sends the oldest micro-op when it is ready, and with it
 the next one when that is ready, belongs to the same outer product, is in the
 other bank set, and ``dual_issue_en`` is set. Only outer-product rows pair.
-Stores and moves issue alone.
+Stores and moves issue alone. The micro-ops of an outer product or a TSTORE
+are its rows in ascending order, row 0 first.
 
 A micro-op is ready when:
 

@@ -255,15 +255,9 @@ delay and ``st_ready`` stays high. The run fails below 2.0. It runs at
 Where the specification is open
 -------------------------------
 
-- The rows of an outer product are taken to issue in ascending order. The
-  interface implies it through the pairing of rows 2k and 2k+1 but does not
-  state it.
 - The first ring cycle after a ring reset is taken as the one that ends at
   the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, when the
   two-flop synchronizer has let go. A shift in that cycle must take effect.
-- ``ring_out`` may come from ``chain[0]`` or from a register behind it, and
-  the ring inputs may pass a boundary register. The slow read-back accepts
-  both.
 - Invalid slots are checked to hold their fields at all times, in reset too.
 - The readies are expected high by the twelfth edge after ``rst_n`` rises
   and low through the tenth, from the 10 or 11 cycles that the
@@ -348,11 +342,15 @@ Stimulus
   reached it. The random runs write every row and register after the
   power-up reset.
 
-A reset can cut short a request that was taken in the two cycles before
-``rst_n`` falls. Such a read leaves its output unjudged until the next read
-of that port, and such a write leaves its entry unjudged until it is written
-again. The directed run keeps two idle cycles ahead of every reset, so every
-one of its requests is checked, and it fails if one was cut.
+The specification lets a request taken in the cycle before ``rst_n``
+falls be carried out or dropped. The bench leaves a request unjudged when
+``rst_n`` is low in either of the two cycles after it: such a read leaves
+its output unjudged until the next read of that port, and such a write
+leaves its entry unjudged until it is written again. The directed run keeps
+two idle cycles ahead of every reset, so every one of its requests is
+checked, and it fails if one was cut. This leaves a gap: a request two
+cycles before ``rst_n`` falls must be carried out, and no run judges one, so
+a bank that dropped it would pass.
 
 Runs
 ^^^^
@@ -459,9 +457,6 @@ acts only with ``scan_en`` high, which functional mode never uses.
 Where the specification is open
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- What a reset does to requests already inside the bank is not given. The
-  bench leaves a request unjudged when ``rst_n`` is low in either of the two
-  cycles after it, as described above.
 - The order of the bank's two elements in an operand register slice is
   taken to be element 0 in bits 31:0, as everywhere else in the interface.
 - ``rd_acc_zero`` without ``rd_acc_valid`` is taken as no read, so the

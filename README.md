@@ -105,7 +105,11 @@ passes at both levels on r21's build, with the lock compared. Run r22,
 one uninterrupted `make signoff` from a clean checkout of commit f6c7a8c
 (1 h 47 min, runs/msq r22_signoff), passes again, and both levels' final
 databases are byte for byte r21's. Release 1.2 is commit f6c7a8c
-(doc/release.rst). Figures from r21, beside release 1.1's (e2):
+(doc/release.rst). The commits after it change records and documents
+only: the interface, integration, plan and verification documents now
+state the ring's pin timing, the capture window, the enables' delay, the
+readies, the row order and the bank's reset edge exactly, with no change to
+the RTL, tests or layout. Figures from r21, beside release 1.1's (e2):
 
 | figure | release 1.1 (e2) | release 1.2 (r21) |
 |---|---|---|
@@ -199,6 +203,9 @@ Open, and weaknesses (doc/release.rst lists them with their figures):
   a few long nets (`_43359_/Y`: within the limit in the session, 353 ps
   in sign-off's sessions). The Vt step therefore takes the misses that
   the sign-off sessions log, at most five for each mode and corner.
+- The bank's bench judges no request made two cycles before `rst_n`
+  falls, which the specification wants carried out, so a bank that
+  dropped one would pass (doc/verification.rst, bank bench).
 
 - Timing, power and IR figures that rest on the register file's
   typical-only views are estimates.
